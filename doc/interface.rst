@@ -73,7 +73,7 @@ Each FEC block leaves as 130 data words in order, word w holding bytes 4 w to
 Bits     Field            Meaning
 =======  ===============  ====================================================
 4:0      half_iterations  half-iterations performed, 1 to 30
-5        early_stop       decoding ended on hard-decision agreement
+5        early_stop       hard decisions agreed in the last half-iteration
 6        phy_last         last FEC block of its PHY block
 7        robo             the block was sent in a ROBO mode
 15:8     sequence         count of blocks decoded since core reset, mod 256
@@ -83,7 +83,9 @@ Bits     Field            Meaning
 =======  ===============  ====================================================
 
 A half-iteration is counted from the cycle of its first channel-buffer read to
-the cycle of its last extrinsic write, both included.
+the cycle of its last extrinsic write, both included. With early stop enabled,
+``early_stop`` is set whenever the decisions of the last half-iteration agreed
+with those before, even when the cap would have ended decoding there anyway.
 
 4 Registers
 ===========
@@ -128,11 +130,14 @@ Address        Name   Access  Reset        Function
                                            refused
 0x04C          ABORTS R       0            bits 15:0 FEC blocks abandoned by
                                            an early block mark
-0x050          SYMS   R       0            bits 15:0 symbols seen (sym_last)
+0x050          SYMS   R       0            bits 15:0 carriers with sym_last
 0x800 to EB0   TMAP   R/W     -            tone-map row (addr - 0x800) / 4
 =============  =====  ======  ===========  ====================================
 
-Counters wrap. The reset value of FRAME gives map 0, rate 16/21, ROBO off and
+Counters wrap. A FEC block counts as abandoned when a block mark arrives while
+it holds at least one LLR, also when the new PHY block is refused. SYMS counts
+every accepted carrier with sym_last, in refused PHY blocks and in padding too,
+but not a carrier dropped for its index. The reset value of FRAME gives map 0, rate 16/21, ROBO off and
 one FEC block per PHY block. The reset value of DECODE gives a cap of four
 iterations with early stop enabled.
 

@@ -127,8 +127,9 @@ both macros of a slot.
 
 In a ROBO mode every carrier whose tone code is not 0 carries QPSK, whatever
 its code, the rate is 1/2, and the fill order of a FEC block is sent C times
-in a row (C = 2 for high-speed ROBO, 4 for standard ROBO). The copies of a bit
-are summed and saturated to -3 to +3. Mini-ROBO uses 136-byte blocks, which the
+in a row (C = 2 for high-speed ROBO, 4 for standard ROBO). Each copy of a bit is
+added to the sum of the earlier ones, and the sum is saturated to -3 to +3
+after every addition. Mini-ROBO uses 136-byte blocks, which the
 block does not decode (interface, frame refusal).
 
 3.6 Bit order
@@ -243,8 +244,9 @@ NW         alpha at the end of sub-block k, written after the forward pass,
 =========  ====================================================================
 
 A metric row holds eight 4-bit values d(s) in bits [4 s +: 4]. The stored value
-is d(s) = min(15, (max over s' of m(s') - m(s)) div 8), and a loaded metric is
-m(s) = -8 d(s). Uniform metrics are all zero. Rows 360 to 489 hold the output
+is d(s) = min(15, (max over s' of m(s') - m(s)) div 2), and a loaded metric is
+m(s) = -2 d(s). A step of 2 decodes as well as exact boundary metrics in the
+model, where a step of 8 left decisions cycling at the high rates. Uniform metrics are all zero. Rows 360 to 489 hold the output
 buffer, word w of a block in row 360 + w.
 
 6 Decoder

@@ -1,0 +1,210 @@
+==============================================================================
+design_review.rst    Review findings of the tdec plan and their cover
+==============================================================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each finding below gives the failing case,
+its severity, the fix now in the specification, and the test or run that
+covers it. Bench runs are named by their plusargs (``+test=NAME``), own tests
+by their script, and flow results by their stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - P0 = 19, Q = (1, 1065, 33, 1081): step 0 needs sub-blocks 0, 3, 2, 1,
+       which no rotation gives
+     - serious
+     - worker k takes sub-block (s + P0 k) mod 4 for every stream
+     - ``+test=perm3`` against the model, ``+test=workload`` with P0 = 1 mod 4
+   * - R2
+     - output buffer on port 1 of ``u_bnd``, which faces a core edge without a
+       channel
+     - serious
+     - ``u_bnd`` and ``u_tone`` use port 0 only, output traffic after metric
+       traffic, FIFO in ``tdec_out``
+     - ``+test=backpressure``, macro orientation in ``scripts/check_floorplan.tcl``
+   * - R3
+     - block n+1 reads block n's extrinsics, decisions and metrics, and early
+       stop fires at once
+     - serious
+     - zero a priori and uniform metrics in the first half-iteration of each
+       constituent, agreement tested from half-iteration 1
+     - ``+test=early``, ``tests/xprop_reset.sh``
+   * - R4
+     - the 260-cycle copy costs throughput or is overtaken by new writes
+     - serious
+     - copy during the next block's half-iteration 0, ahead of its writes
+     - ``FIGURE throughput_mbps`` of ``+test=workload``, ``+test=backpressure``,
+       copy assertion in ``tdec_xbar``
+   * - R5
+     - two LLRs for one row within the read-modify-write latency, stale rows,
+       first ROBO copy added
+     - serious
+     - whole row pairs built in registers, every row written once per copy,
+       zeros at punctured positions, first copy replaces
+     - ``+test=rates`` (16/18 after 1/2 in one slot), ``+test=robo``
+   * - R6
+     - clock gates without test enable do not shift
+     - serious
+     - ``sdlclkp`` for every gate, test enables on ``scan_en``
+     - tied test enables counted by ``scripts/check_floorplan.tcl``, scan
+       shift simulation (open)
+   * - R7
+     - one-cycle core reset during an APB tone-map write
+     - serious
+     - ``rst_n`` enters the pclk domain through a reset synchronizer, a
+       write that ends with PSLVERR may have landed
+     - ``+test=core_reset``
+   * - R8
+     - four workers need 129% of a spine under two columns
+     - serious
+     - one worker per column, spread into the channels beside it
+     - utilization by region at the first placement
+   * - R9
+     - the metric loop budget used ordinary flops and forgot the load mux
+     - serious
+     - budget from the Liberty, load folded into the select
+     - placed timing of the loop at ss with scan flops
+   * - R10
+     - hold buffers from banned delay cells may spend the ECO budget
+     - serious
+     - smallest hold margin that holds, banned-family count at the first full
+       pass
+     - first full pass (open)
+   * - R11
+     - P0 = 17, Q = (0, 1, 0, 0) repeats addresses
+     - minor
+     - PLOAD refuses non-bijective staged values
+     - ``+test=perm3``
+   * - R12
+     - the tail after the forward pass is W, worst at W = 24
+     - minor
+     - budget at W = 24
+     - ``tests/halfiter_bound.sh`` at W = 12 and 24
+   * - R13
+     - boundary rows left out the alpha rows
+     - minor
+     - 490 rows at W = 12
+     - memory map in the specification
+   * - R14
+     - boundary metric at a sub-block end
+     - minor
+     - taken from the current half-iteration
+     - every decoding bench run against the model
+   * - R15
+     - same-row read and write on an extrinsic bank
+     - minor
+     - the read needs only bytes the write leaves alone
+     - assertion in ``tdec_sram`` in every bench run
+   * - R16
+     - carriers straddling FEC blocks, padding, settings mid-frame
+     - minor
+     - block mark, FEC block count, split carriers, padding dropped, settings
+       with the slot
+     - ``+test=mods``, ``+test=frames``
+   * - R17
+     - APB writes and demapper reads share ``u_tone`` port 0
+     - minor
+     - demapper first, APB waits with PREADY low
+     - ``+test=frames``
+   * - R18
+     - one free term pushes the aspect past 1.5
+     - minor
+     - channel width as a second free term
+     - outline derivation in the flow document
+   * - R19
+     - cell estimate of 40,000 is low by 60%
+     - serious
+     - estimates corrected, WINDOW chosen from the first synthesis
+     - cell counts by unit in the run records
+   * - R20
+     - subtraction normalization fails with the kit update's capacitance
+     - serious
+     - modulo normalization
+     - loop path at placement and in the ECO (open)
+   * - R21
+     - spine density of 73% with channels holding only capture registers
+     - serious
+     - workers extend into the channels, every region at most 60%
+     - utilization by region at placement, congestion at global route (open)
+   * - R22
+     - ``dec_ready`` to ``dec_valid`` has under 1 ns
+     - serious
+     - every output from a register, skid buffer on the output stream
+     - port timing in every sign-off run
+   * - R23
+     - 103 south pins through mouths that carry macro nets
+     - serious
+     - pins spread over all south mouths
+     - pin sides in ``scripts/check_floorplan.tcl``, congestion at global
+       route (open)
+   * - R24
+     - port 1 pins inside channels, SRAM pin transition limit of 0.04 ns
+     - minor
+     - margins, run-time views without the limit, listed macro pins
+     - macros and electrical checks of the sign-off run (open)
+   * - R25
+     - one read-modify-write per LLR nearly fills a block's time
+     - minor
+     - row pairs built in registers, four positions a cycle
+     - ``+test=workload`` at rate 1/2 and 4096-QAM
+   * - R26
+     - IR check fed along every strap cannot fail
+     - minor
+     - ``power.sources`` at the strap ends on the east and west edges
+     - ir check of the sign-off run (open)
+   * - R27
+     - utilization by the tools' definition reads 84%
+     - minor
+     - the floorplan check computes the specification's definition
+     - ``scripts/check_floorplan.tcl``, seen to fail on a wrong outline
+   * - R28
+     - frame settings changed mid-frame by software
+     - minor
+     - settings latched at the block mark, write to the map in use refused
+     - ``+test=frames``
+   * - R29
+     - one-sided resets against the handshakes and the SRAM controls
+     - minor
+     - four-phase handshakes, synchronous reset on SRAM controls, PREADY low
+       until out of reset, cut block stated
+     - ``+test=core_reset``, ``+test=apb_reset``
+   * - R30
+     - a clock gate that follows one user of a shared macro port
+     - minor
+     - gate enable is the union of its users
+     - ``+test=early`` (early stop followed by the copy)
+   * - R31
+     - out-of-range register values
+     - minor
+     - ranges in the interface, PSLVERR on invalid writes
+     - ``+test=perm3``
+   * - R32
+     - stock port buffers are a banned cell, the ECO count is undefined
+     - minor
+     - port buffers of ``buf`` cells, count without taps, fill and decap
+     - ECO changed-instance count (open)
+   * - R33
+     - reset pins and the clocks in shift mode
+     - minor
+     - resets held inactive, one tester clock
+     - ``shift`` timing of the sign-off run, scan shift simulation (open)
+   * - R34
+     - asymmetric 3-bit LLRs, mini-ROBO blocks
+     - minor
+     - range -3 to +3, mini-ROBO refused with a count
+     - ``+test=robo``
+
+Open risk: the turbo permutation, puncture patterns and channel interleaver of
+IEEE 1901 were not found in the material available, so the block uses its own
+of the same structure, and decoding the standard's frames stays open.
