@@ -202,7 +202,10 @@ simulation.
 A frame is open from its block mark until its last FEC block is filled, or
 until the next block mark. A write to a row of the map that the open frame
 uses is refused. Writes to the other maps are accepted during traffic and take
-effect for the next frame that selects them.
+effect for the next frame that selects them. A write that the register file accepts
+just as a block mark opens a frame on the same map is held, with
+``apb_pready`` low, until that frame closes, so an APB access can wait for a
+whole frame.
 
 6 Resets
 ========

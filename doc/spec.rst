@@ -369,8 +369,8 @@ block count, enable) are taken at the block mark and kept with each FEC block
 that the PHY block fills. LLRs after the last FEC block of a PHY block are
 padding and are dropped. A block mark that arrives while a FEC block is only
 partly filled abandons it and counts it. Carriers with an index of 1155 or more
-are dropped and counted. A carrier whose LLRs straddle two FEC blocks is split
-between them.
+are dropped and counted, whole: their marks are ignored. A carrier whose LLRs
+straddle two FEC blocks is split between them.
 
 7.2 Rows and rate
 -----------------
