@@ -21,36 +21,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tdec_tb",
-    "files": ["tb/tdec_tb.sv"],
+    "files": [
+      "tb/tdec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=mods",
+      "+test=mods +seed=1",
       "+test=rates",
       "+test=robo",
       "+test=perm3",
       "+test=frames",
       "+test=early",
       "+test=early_cap",
-      "+test=backpressure",
-      "+test=core_reset",
-      "+test=apb_reset"
+      "+test=backpressure +case=workload +seed=3",
+      "+test=core_reset +case=mods +seed=5",
+      "+test=apb_reset +case=rates +seed=9",
+      "+test=random +case=early +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/tdec_model.py",
-  "macros": ["sky130_sram_2kbyte_1rw1r_32x512_8"],
+  "macros": [
+    "sky130_sram_2kbyte_1rw1r_32x512_8"
+  ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tdec_func.sdc"]},
-  "goal": {"figure": "bench_throughput_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tdec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -97,8 +97,9 @@ Registers are 32 bits wide. Bits not listed read zero and ignore writes. Every
 access except to ``ID`` and ``STATUS`` is carried into the core clock domain
 and back, so it takes about ten ``pclk`` cycles, with ``apb_pready`` low until
 the result returns. An access ends with ``apb_pslverr`` high, and a write then
-changes nothing, when the table or section 4.4 says so, when the address is
-not listed, or when the core is in reset.
+changes nothing, when section 4.3 says so, when the address is not listed,
+when the access is a write to a register marked R or a read of one marked W,
+or when the core is in reset.
 
 4.2 Register map
 ----------------
@@ -111,7 +112,7 @@ Address        Name   Access  Reset        Function
 0x000          ID     R       0x7DEC0100   block identification, in pclk domain
 0x004          STATUS R       -            bit 0: core in reset, in pclk domain
 0x010          CTRL   R/W     0x00000000   bit 0: enable carrier input
-0x014          FRAME  R/W     0x00000114   bits 1:0 map (0 to 2), bits 3:2 rate
+0x014          FRAME  R/W     0x00000104   bits 1:0 map (0 to 2), bits 3:2 rate
                                            (0: 1/2, 1: 16/21, 2: 16/18),
                                            bits 5:4 ROBO (0: off, 1: high-speed,
                                            2: standard, 3: mini), bits 11:8 FEC
@@ -131,7 +132,7 @@ Address        Name   Access  Reset        Function
 0x04C          ABORTS R       0            bits 15:0 FEC blocks abandoned by
                                            an early block mark
 0x050          SYMS   R       0            bits 15:0 carriers with sym_last
-0x800 to EB0   TMAP   R/W     -            tone-map row (addr - 0x800) / 4
+0x800 to EC8   TMAP   R/W     -            tone-map row (addr - 0x800) / 4
 =============  =====  ======  ===========  ====================================
 
 Counters wrap. A FEC block counts as abandoned when a block mark arrives while

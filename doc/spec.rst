@@ -365,7 +365,7 @@ boundary store's port and sends the words with a status word.
 ----------
 
 The block mark opens a PHY block. The settings (tone map, rate, ROBO mode, FEC
-block count, enable) are taken at the block mark and kept with each FEC block
+block count) are taken at the block mark and kept with each FEC block
 that the PHY block fills. LLRs after the last FEC block of a PHY block are
 padding and are dropped. A block mark that arrives while a FEC block is only
 partly filled abandons it and counts it. Carriers with an index of 1155 or more
