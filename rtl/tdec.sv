@@ -748,7 +748,7 @@ module tdec #(
   assign front_enable  = car_valid | tm_req | demap_busy | tonemap_busy | combine_busy;
   assign chbuf_enable  = chbuf_busy | front_enable | decoding | dec_release;
   assign worker_enable = {4{decoding}};
-  assign xbar_enable   = xbar_busy | decoding | copy_busy | ob_req | nii_busy;
+  assign xbar_enable   = xbar_busy | decoding | nii_busy | out_clock_enable;
   assign out_enable    = out_clock_enable | blk_done;
 
   // ----------------------------------------------------------------------------

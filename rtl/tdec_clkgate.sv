@@ -1,0 +1,19 @@
+//////////////////////////////////////////////////////////////////////////////
+// tdec_clkgate.sv    Clock gate with test enable
+//////////////////////////////////////////////////////////////////////////////
+
+module tdec_clkgate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sky130_fd_sc_hd__sdlclkp_4 u_cell (
+    .CLK  (clk),
+    .GATE (enable),
+    .SCE  (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

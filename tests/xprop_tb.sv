@@ -1,0 +1,205 @@
+// ------------------------------------------------------------------------------
+// xprop_tb.sv    Four-state check of outputs after reset
+// ------------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module xprop_tb;
+
+  localparam string CASE_DIR = "tests/cases/early";
+  localparam int    MAX_CARRIERS = 8192;
+
+  logic        clk = 1'b0;
+  logic        pclk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        presetn = 1'b0;
+  logic        car_valid = 1'b0;
+  logic [45:0] car_data = '0;
+  logic        car_ready;
+  logic        dec_valid;
+  logic [31:0] dec_data;
+  logic        dec_last;
+  logic        dec_ready = 1'b1;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic [7:0]  scan_out;
+
+  logic [31:0] config_words [0:6];
+  logic [31:0] tone_words [0:434];
+  logic [47:0] carrier_words [0:MAX_CARRIERS];
+
+  int unsigned errors = 0;
+  int unsigned words = 0;
+  bit          checking = 1'b0;
+  bit          block_seen = 1'b0;
+
+  always #6.25 clk = ~clk;
+
+  initial begin
+    #3.1;
+    forever #10 pclk = ~pclk;
+  end
+
+  tdec dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .car_valid   (car_valid),
+    .car_data    (car_data),
+    .car_ready   (car_ready),
+    .dec_valid   (dec_valid),
+    .dec_data    (dec_data),
+    .dec_last    (dec_last),
+    .dec_ready   (dec_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (8'h00),
+    .scan_out    (scan_out)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Unknown outputs
+  // ----------------------------------------------------------------------------
+
+  // XOR reduction finds an unknown bit in a vector without $isunknown, which
+  // this simulator evaluates wrongly on concatenations.
+  always @(negedge clk) begin
+    if (checking) begin
+      if ((^{car_ready, dec_valid, scan_out}) === 1'bx) begin
+        errors++;
+        $display("XPROP FAIL at %0t ns: car_ready %b dec_valid %b scan_out %b", $time, car_ready, dec_valid, scan_out);
+      end
+      if (dec_valid === 1'b1 && (^{dec_data, dec_last}) === 1'bx) begin
+        errors++;
+        $display("XPROP FAIL at %0t ns: dec_data %h dec_last %b", $time, dec_data, dec_last);
+      end
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (checking && (^{apb_pready, apb_pslverr}) === 1'bx) begin
+      errors++;
+      $display("XPROP FAIL at %0t ns: apb_pready %b apb_pslverr %b", $time, apb_pready, apb_pslverr);
+    end
+    if (checking && apb_pready === 1'b1 && (^apb_prdata) === 1'bx) begin
+      errors++;
+      $display("XPROP FAIL at %0t ns: apb_prdata %h", $time, apb_prdata);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checking && dec_valid === 1'b1 && dec_ready) begin
+      words++;
+      if (dec_last === 1'b1) begin
+        block_seen = 1'b1;
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // APB writes
+  // ----------------------------------------------------------------------------
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    do @(posedge pclk); while (apb_pready !== 1'b1);
+    if (apb_pslverr !== 1'b0) begin
+      errors++;
+      $display("XPROP FAIL: write of %h to %h ended with %b", value, address, apb_pslverr);
+    end
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Sequence
+  // ----------------------------------------------------------------------------
+
+  initial begin
+    int carriers;
+    int sent;
+
+    $readmemh({CASE_DIR, "/config.hex"}, config_words);
+    $readmemh({CASE_DIR, "/tonemap.hex"}, tone_words);
+    $readmemh({CASE_DIR, "/carriers.hex"}, carrier_words);
+    carriers = int'(carrier_words[0]);
+    if (carriers <= 0 || carriers > MAX_CARRIERS) begin
+      $display("XPROP FAIL: no carriers read from %s", CASE_DIR);
+      $finish;
+    end
+
+    repeat (8) @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    repeat (4) @(posedge pclk);
+    checking = 1'b1;
+
+    for (int row = 0; row < 435; row++) begin
+      apb_write(12'h800 + 12'(row * 4), tone_words[row]);
+    end
+    apb_write(12'h014, config_words[0]);
+    apb_write(12'h018, config_words[1]);
+    apb_write(12'h01C, config_words[2]);
+    apb_write(12'h020, config_words[3]);
+    apb_write(12'h024, config_words[4]);
+    apb_write(12'h028, config_words[5]);
+    apb_write(12'h02C, config_words[6]);
+    apb_write(12'h030, 32'h1);
+    apb_write(12'h010, 32'h1);
+
+    sent = 0;
+    while (sent < carriers && !block_seen) begin
+      @(posedge clk);
+      #1;
+      car_valid = 1'b1;
+      car_data = carrier_words[sent + 1][45:0];
+      do @(posedge clk); while (car_ready !== 1'b1);
+      #1;
+      car_valid = 1'b0;
+      sent++;
+    end
+
+    fork
+      wait (block_seen);
+      #2000000;
+    join_any
+
+    if (!block_seen) begin
+      errors++;
+      $display("XPROP FAIL: no decoded block within the time allowed");
+    end
+    if (errors == 0) begin
+      $display("XPROP PASS: %0d output words, no unknown output after reset", words);
+    end else begin
+      $display("XPROP FAIL: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
