@@ -11,7 +11,11 @@ mkdir -p "$out"
 
 sram="$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 [ -f "$sram" ] || { echo "sim_models: $sram not found"; exit 1; }
-sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' "$sram" > "$out/sram.v"
+# Icarus wants the array declared ahead of its first use, so it is moved up.
+sed -e 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' \
+    -e '/^reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];/d' \
+    -e '/parameter T_HOLD = /a reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];' "$sram" > "$out/sram.v"
+[ "$(grep -c 'mem \[0:RAM_DEPTH-1\]' "$out/sram.v")" = 1 ] || { echo "sim_models: memory array not found in $sram"; exit 1; }
 grep -q "parameter VERBOSE = 0 ;" "$out/sram.v" || { echo "sim_models: VERBOSE not found in $sram"; exit 1; }
 
 cat > "$out/sdlclkp.v" <<'MODEL'

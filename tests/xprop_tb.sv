@@ -11,8 +11,9 @@ module xprop_tb;
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        presetn = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        presetn = 1'b1;
+  bit          clocks_on = 1'b0;
   logic        car_valid = 1'b0;
   logic [45:0] car_data = '0;
   logic        car_ready;
@@ -39,11 +40,13 @@ module xprop_tb;
   bit          checking = 1'b0;
   bit          block_seen = 1'b0;
 
-  always #6.25 clk = ~clk;
+  // Clocks start only once both resets are asserted, so that no edge can
+  // give an unreset flop a value before the reset acts.
+  always #6.25 clk = clocks_on ? ~clk : 1'b0;
 
   initial begin
     #3.1;
-    forever #10 pclk = ~pclk;
+    forever #10 pclk = clocks_on ? ~pclk : 1'b0;
   end
 
   tdec dut (
@@ -153,12 +156,20 @@ module xprop_tb;
       $finish;
     end
 
-    repeat (8) @(posedge clk);
+    #20;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #20;
+    clocks_on = 1'b1;
+
+    // Outputs are judged from the third cycle of reset on
+    repeat (2) @(posedge clk);
+    checking = 1'b1;
+    repeat (6) @(posedge clk);
     #1;
     rst_n = 1'b1;
     presetn = 1'b1;
     repeat (4) @(posedge pclk);
-    checking = 1'b1;
 
     for (int row = 0; row < 435; row++) begin
       apb_write(12'h800 + 12'(row * 4), tone_words[row]);
