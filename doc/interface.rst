@@ -76,7 +76,7 @@ Bits     Field            Meaning
 5        early_stop       hard decisions agreed in the last half-iteration
 6        phy_last         last FEC block of its PHY block
 7        robo             the block was sent in a ROBO mode
-15:8     sequence         count of blocks decoded since core reset, mod 256
+15:8     sequence         blocks decoded since core reset, mod 256, from 1
 25:16    halfiter_max     cycles of the longest half-iteration of the block
 27:26    map              tone map used by the block's PHY block
 31:28    zero             reads 0
@@ -220,7 +220,9 @@ the output stream is cut without ``dec_last``, and the receiver drops it. The
 core registers return to their reset values, and blocks being filled or
 decoded are lost. The tone map keeps its contents. A tone-map write that ends
 with PSLVERR because the core entered reset may have landed. An access that
-starts in the first cycle after the core reset ends is served normally.
+meets a reset shorter than the access itself is sent to the core again after
+the reset and can then end normally. An access that starts in the first cycle
+after the core reset ends is served normally.
 
 6.2 APB reset alone
 -------------------
