@@ -64,9 +64,9 @@
       "+test=early",
       "+test=early_cap",
       "+test=backpressure +case=workload +seed=3",
-      "+test=core_reset +case=mods +seed=5",
+      "+test=core_reset +case=lowsnr +seed=5",
       "+test=apb_reset +case=rates +seed=9",
-      "+test=random +case=early +seed=2"
+      "+test=random +case=lowsnr +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

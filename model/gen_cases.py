@@ -291,8 +291,23 @@ def case_early_cap():
     return case
 
 
+def case_lowsnr():
+    case = Case("lowsnr", 109)
+    case.maps[1] = random_codes(case.rng, 4, 8)
+    case.line = Line(1109, rho=1.6)
+    infos = [case.info() for _ in range(2)]
+    case.send(1, m.RATE_16_18, m.ROBO_OFF, 2, infos, m.decode_value(6, False))
+
+    # Decoding that does not converge makes every extrinsic bit reach the output.
+    def verify(results):
+        errors = [int((r["bits"] != t).sum()) for r, t in zip(results, case.truth)]
+        require(all(e > 20 for e in errors), f"lowsnr: blocks decode too well ({errors})")
+    case.verify = verify
+    return case
+
+
 CASES = (case_workload, case_mods, case_rates, case_robo, case_perm3, case_frames,
-         case_early, case_early_cap)
+         case_early, case_early_cap, case_lowsnr)
 
 # ------------------------------------------------------------------------------
 # Model run and files
