@@ -476,7 +476,9 @@ crossings is not gated.
 All flops are scan flops in eight chains of equal length, stitched by location
 after global placement. With ``scan_mode`` high the reset synchronizers are
 bypassed by the reset pins, and the scan outputs are held low while
-``scan_mode`` is low.
+``scan_mode`` is low. With ``scan_mode`` high and ``scan_en`` low the block
+works as in functional mode, except that each reset acts and releases at once
+with its pin.
 
 13 Units
 ========

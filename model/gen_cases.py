@@ -306,8 +306,29 @@ def case_lowsnr():
     return case
 
 
+def case_handover():
+    case = Case("handover", 110)
+    case.maps[0][:USED] = 2
+    case.maps[1] = random_codes(case.rng, 2, 4)
+    case.line = Line(1110, rho=1.1)
+    decode = m.decode_value(4, True)
+
+    # light loading keeps carriers back to back across the second block mark
+    _, total, size = case.send(0, m.RATE_1_2, m.ROBO_OFF, 1, [case.info()], decode)
+    require(total > size, "handover: block A has no padding")
+    case.send(1, m.RATE_1_2, m.ROBO_OFF, 1, [case.info()], decode)
+
+    def verify(results):
+        errors = [int((r["bits"] != t).sum()) for r, t in zip(results, case.truth)]
+        require(all(r["half_iterations"] == 8 and not r["early_stop"] for r in results),
+                "handover: decoding must run to the cap")
+        require(all(e > 20 for e in errors), f"handover: blocks decode too well ({errors})")
+    case.verify = verify
+    return case
+
+
 CASES = (case_workload, case_mods, case_rates, case_robo, case_perm3, case_frames,
-         case_early, case_early_cap, case_lowsnr)
+         case_early, case_early_cap, case_lowsnr, case_handover)
 
 # ------------------------------------------------------------------------------
 # Model run and files

@@ -25,6 +25,9 @@ module tdec_tb;
   localparam int STALL_CYCLES  = 40000;
   localparam int ERROR_LIMIT   = 20;
   localparam int HOLD_CYCLES   = 64;
+  localparam int TONE_LEAD     = 40;
+  localparam int TONE_RUN      = 200;
+  localparam int TONE_SLACK    = 40;
 
   localparam logic [11:0] ADDR_ID     = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -625,7 +628,7 @@ module tdec_tb;
       if (!rst_n && car_ready) fail("car_ready high while rst_n is low");
       if (!rst_n && dec_valid) fail("dec_valid high while rst_n is low");
       if (rst_n && !input_open && car_ready) fail("car_ready high while CTRL bit 0 is low");
-      if (scan_out !== 8'h00) fail($sformatf("scan_out 0x%02h while scan_mode is low", scan_out));
+      if (!scan_mode && scan_out !== 8'h00) fail($sformatf("scan_out 0x%02h while scan_mode is low", scan_out));
     end
   end
 
@@ -824,10 +827,17 @@ module tdec_tb;
   bit          held_done     = 1'b0;
   int          hook_phy      = -1;
   int          hook_carrier  = 0;
+  int          hold_phy      = -1;
 
   task automatic send_until(int limit);
     send_limit = limit;
     while (send_index < limit && !traffic_abort) @(negedge clk);
+  endtask
+
+  // Carrier built by the testbench, sent after those of the case
+  task automatic send_word(logic [45:0] word);
+    carrier_words[1 + send_limit] = 64'(word);
+    send_until(send_limit + 1);
   endtask
 
   task automatic wait_blocks(int count);
@@ -890,9 +900,77 @@ module tdec_tb;
     frame_reg = frame;
   endtask
 
+  // A tone-map write to the map of PHY block p, started while the carriers
+  // before its block mark still need the tone-map port every cycle. It is
+  // refused, or lands before the frame opens, or waits until the frame closes.
+  // A write that landed just before the mark may end up to TONE_SLACK cycles
+  // after it, because its answer still has to cross into pclk.
+  task automatic hold_test(int p);
+    int          row;
+    logic [31:0] variant;
+    logic [31:0] value;
+    realtime     mark_time;
+    realtime     close_time;
+    realtime     end_time;
+    bit          finished;
+    bit          ended_ok;
+    int          map;
+    bit          row_used [MAP_ROWS];
+    map = int'(frame_words[1 + p][1:0]);
+
+    // a row of the map that no carrier of the case uses
+    for (int r = 0; r < MAP_ROWS; r++) row_used[r] = 1'b0;
+    for (int c = 0; c < carrier_total; c++)
+      if (carrier_words[1 + c][42:32] < 11'(CARRIERS)) row_used[int'(carrier_words[1 + c][42:35])] = 1'b1;
+    row = -1;
+    for (int r = 0; r < MAP_ROWS; r++)
+      if (!row_used[r]) row = MAP_ROWS * map + r;
+    if (row < 0) begin
+      fail("hold: every row of the map is in use");
+      return;
+    end
+    variant  = tone_variant(tone_rows[row]);
+    finished = 1'b0;
+
+    // carriers back to back across the block mark, then a gap inside the frame
+    send_limit = phy_start[p] + TONE_RUN;
+    while (send_index < phy_start[p] - TONE_LEAD) @(negedge clk);
+    fork
+      begin
+        apb_check(1'b1, tone_address(row), variant, CHECK_NONE, '0, "tone write against a block mark");
+        ended_ok = !apb_error && !apb_aborted;
+        end_time = apb_end_time;
+        finished = 1'b1;
+      end
+    join_none
+    while (send_index <= phy_start[p]) @(negedge clk);
+    mark_time = $realtime;
+    while (send_index < send_limit) @(negedge clk);
+    repeat (HOLD_CYCLES) @(negedge clk);
+    send_until(phy_close[p] + 1);
+    close_time = $realtime;
+    while (!finished) @(negedge clk);
+
+    // outcome
+    if (ended_ok)
+      $display("tone write against block mark %0d ended %0.0f ns after it, the frame closed after %0.0f ns",
+               p, end_time - mark_time, close_time - mark_time);
+    else
+      $display("tone write against block mark %0d refused", p);
+    if (ended_ok && end_time > mark_time + TONE_SLACK * period_ns && end_time < close_time)
+      fail($sformatf("tone write to map %0d ended while its frame was open", map));
+    value = ended_ok ? variant : tone_rows[row];
+    apb_check(1'b0, tone_address(row), '0, CHECK_VALUE, value, "tone row after a write against a block mark");
+    if (ended_ok) traffic_write(tone_address(row), tone_rows[row], "tone row restore");
+  endtask
+
   task automatic run_traffic();
     int k;
     for (int p = 0; p < phy_count && !traffic_abort; p++) begin
+      if (p == hold_phy) begin
+        hold_test(p);
+        continue;
+      end
       send_until(phy_start[p]);
       if (traffic_abort) break;
       if (p > 0) begin
@@ -910,6 +988,14 @@ module tdec_tb;
       if (p == hook_phy) begin
         send_until(hook_carrier);
         if (!traffic_abort) midframe_tests(p);
+      end
+
+      // FRAME of the next block goes in early, so no gap comes before its mark
+      if (p + 1 == hold_phy) begin
+        send_limit = phy_start[p + 1] + TONE_RUN;
+        while (send_index <= phy_start[p] + 16) @(negedge clk);
+        traffic_write(ADDR_FRAME, frame_words[2 + p], "FRAME ahead of its PHY block");
+        frame_reg = frame_words[2 + p];
       end
     end
     send_until(carrier_total);
@@ -1325,6 +1411,95 @@ module tdec_tb;
   endtask
 
   // ============================================================================
+  // Scan mode
+  // ============================================================================
+
+  // With scan_mode high and scan_en low every reset comes straight from its
+  // pin, so each domain leaves reset as its pin rises. The handover case then
+  // decodes in this mode.
+  task automatic scan_mode_test();
+    @(negedge clk);
+    scan_mode = 1'b1;
+    add_read(ADDR_STATUS, 32'h0, "STATUS after scan_mode rose");
+    add_read(ADDR_CTRL, 32'h1, "CTRL after scan_mode rose");
+    add_read(ADDR_DECODE, config_words[1] & DECODE_MASK, "DECODE after scan_mode rose");
+    run_script();
+
+    // core reset from its pin
+    @(negedge clk);
+    #2.0;
+    rst_n = 1'b0;
+    repeat (2) @(negedge pclk);
+    add_read(ADDR_STATUS, 32'h1, "STATUS in a core reset with scan_mode high");
+    add_read_refused(ADDR_DECODE, "DECODE in a core reset with scan_mode high");
+    run_script();
+    @(negedge pclk);
+    #3.0;
+    rst_n = 1'b1;
+    add_read(ADDR_DECODE, 32'h14, "DECODE in the first cycle after rst_n rose with scan_mode high");
+    add_read(ADDR_STATUS, 32'h0, "STATUS after rst_n rose with scan_mode high");
+    run_script();
+
+    // APB reset from its pin
+    @(negedge pclk);
+    #3.3;
+    presetn = 1'b0;
+    repeat (3) @(negedge pclk);
+    #1.3;
+    presetn = 1'b1;
+    add_read(ADDR_DECODE, 32'h14, "DECODE in the first cycle after presetn rose with scan_mode high");
+    add_reset_values("after both resets with scan_mode high");
+    run_script();
+
+    // a tone write meets a block mark on its map
+    send_index = 0;
+    send_limit = 0;
+    load_case("handover", 1'b0);
+    choose_hold();
+    program_tone_map();
+    program_registers();
+    enable_input();
+    start_traffic();
+    while (!traffic_done) @(negedge clk);
+    wait_blocks(expected_total);
+    repeat (200) @(negedge clk);
+    if (dec_valid) fail("dec_valid high after the last expected block");
+    check_counters();
+  endtask
+
+  // ============================================================================
+  // One-carrier PHY blocks
+  // ============================================================================
+
+  // A PHY block of one loaded carrier in each ROBO mode, each abandoned by the
+  // next block mark. The last mark opens a mini-ROBO block, which is refused.
+  task automatic single_carrier_test();
+    int          map;
+    logic [31:0] aborts;
+    logic [31:0] drops;
+    logic [31:0] frame;
+    map = (int'(frame_words[phy_count][1:0]) + 1) % 3;
+
+    read_value(ADDR_ABORTS, aborts, "ABORTS before one-carrier blocks");
+    read_value(ADDR_DROPS, drops, "DROPS before one-carrier blocks");
+    add_write(tone_address(MAP_ROWS * map), 32'h2222_2222, "QPSK row for one-carrier blocks");
+    run_script();
+
+    for (int robo = 0; robo < 4; robo++) begin
+      frame = 32'h100 | 32'(robo << 4) | 32'(map);
+      add_write(ADDR_FRAME, frame, "FRAME of a one-carrier block");
+      run_script();
+      frame_reg = frame;
+      send_word({1'b1, 1'b0, 1'b1, 11'd0, 8'(random_range(16, 255)), 12'(random_word()), 12'(random_word())});
+    end
+
+    repeat (HOLD_CYCLES) @(negedge clk);
+    add_read(ADDR_ABORTS, (aborts + 32'd3) & 32'hFFFF, "ABORTS after one-carrier blocks");
+    add_read(ADDR_DROPS, drops + 32'h0001_0000, "DROPS after one-carrier blocks");
+    run_script();
+  endtask
+
+  // ============================================================================
   // Frames
   // ============================================================================
 
@@ -1336,6 +1511,16 @@ module tdec_tb;
       end
     end
     if (hook_phy < 0) fail("frames: no PHY block to pause inside");
+  endfunction
+
+  // First block mark that opens a frame on another map than the one before
+  function automatic void choose_hold();
+    for (int p = 1; p < phy_count; p++) begin
+      if (hold_phy < 0 && !phy_refused[p] && phy_blocks[p] > 0 && frame_words[1 + p][1:0] != frame_words[p][1:0] &&
+          phy_start[p] - phy_start[p - 1] > TONE_LEAD + 32 && phy_close[p] - phy_start[p] > 2 * TONE_RUN)
+        hold_phy = p;
+    end
+    if (hold_phy < 0) fail($sformatf("hold: case %s has no block mark to write against", case_name));
   endfunction
 
   // The last frame is closed once its last FEC block has filled, else it stays open
@@ -1457,6 +1642,8 @@ module tdec_tb;
     check_counters();
 
     // run results
+    if (test_name == "core_reset") scan_mode_test();
+    if (test_name == "robo") single_carrier_test();
     if (frames_run) frames_final_check();
     if (test_name == "backpressure" && !held_done) fail("backpressure: no frame was held by backpressure");
     if (test_name == "workload") begin
