@@ -4,10 +4,11 @@
 
 SHELL   := /bin/bash
 PYTHON  ?= python3
-THREADS ?= 8
+THREADS ?= 4
 CONFIG  := signoff/tdec.toml
 
-.PHONY: all cases model-check own-tests bench mutants early check-floorplan ci signoff
+.PHONY: all cases model-check own-tests function early check-floorplan loop-margin \
+        ci ci-function ci-layout
 
 all: ci
 
@@ -31,20 +32,30 @@ own-tests: model-check
 	tests/halfiter_bound.sh
 	tests/xprop_reset.sh
 
+loop-margin: place
+	openroad -exit -no_splash -threads $(THREADS) scripts/loop_margin.tcl
+
 # ------------------------------------------------------------------------------
 # Sign-off command
 # ------------------------------------------------------------------------------
 
-bench:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/bench
-
-mutants:
-	signoff run $(CONFIG) -j $(THREADS) --only mutants --out build/signoff/mutants
+function:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
 
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
 
 check-floorplan: place
-	openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	openroad -exit -no_splash scripts/check_floorplan.tcl
 
-ci: bench own-tests place early check-floorplan
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The flow takes eight threads and the function checks four, side by side.
+ci-function: function own-tests
+
+ci-layout: place early check-floorplan
+
+ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-layout

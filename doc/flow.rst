@@ -27,10 +27,10 @@ Target             Work                                Database
 ``place-image``    picture of the placed cells         ``build/flow/tdec_placed.png``
 =================  ==================================  =====================
 
-The flow fails when the constraints name an object that does not exist, when
-an endpoint other than an unstitched scan input is unconstrained after global
-placement, and when ``scripts/check_floorplan.tcl`` finds the placed database
-off the floorplan targets of section 4.
+The flow stops when the constraints name an object that does not exist, and
+when an endpoint other than an unstitched scan input is unconstrained after
+global placement. ``scripts/check_floorplan.tcl`` then holds the placed
+database to the floorplan targets of section 7.
 
 2 Settings by stage
 ===================
@@ -47,8 +47,9 @@ All             SRAM views                      run-time copies by
                                                 ``flow/views.tcl`` (section 3.3)
 Synthesis       ``SYNTH_SCRIPT``                ``flow/synth.tcl``, hierarchy kept
                                                 for counts by unit
-Synthesis       ``SYNTH_ARGS``, ``ABC_AREA``,   ``-noabc``, 1, empty: ABC maps for
-                ``ADDER_MAP_FILE``              delay, adders as Kogge-Stone
+Synthesis       ``SYNTH_ARGS``, ``ABC_AREA``,   ``-noabc``, 1 and empty, so that
+                ``ADDER_MAP_FILE``              ABC maps for delay and adders are
+                                                Kogge-Stone
 Synthesis       ``CLOCK_GATE_CELL``             ``sky130_fd_sc_hd__sdlclkp_4``, on
                                                 4 or more flops of one enable
 Synthesis       ``DONT_USE_CELLS``              adds ``edfxtp_1``, ``edfxbp_1``,
@@ -60,12 +61,14 @@ Floorplan       ``FOOTPRINT_TCL``               ``flow/macros.tcl`` and
 Floorplan       ``POST_FLOORPLAN_TCL``          ``flow/scan_replace.tcl``
 Floorplan       ``TAPCELL_TCL``, ``PDN_TCL``    ``flow/tapcell.tcl``,
                                                 ``flow/pdn.tcl``
-Floorplan       ``MAX_ROUTING_LAYER``           ``met4``; met5 carries the grid
+Floorplan       ``MAX_ROUTING_LAYER``           ``met4``, with met5 for the grid
 Placement       ``PLACE_DENSITY``               0.56
 Placement       ``BUFFER_PORTS_ARGS``           ``buf_4``, since the stock choice
                                                 is a delay cell
-Placement       ``POST_GLOBAL_PLACE_TCL``       ``flow/place_report.tcl``: supplies
-                                                of new buffers, timing, endpoints
+Placement       ``GPL_ROUTABILITY_DRIVEN``      1, see section 8
+Placement       ``POST_GLOBAL_PLACE_TCL``       ``flow/place_report.tcl``, which
+                                                connects new buffers and reports
+                                                timing
 ==============  ==============================  ==================================
 
 ORFS sources ``FOOTPRINT_TCL`` right after it makes the outline, so macros and
@@ -128,7 +131,7 @@ Ports                          Clock  func (ns)     shift (ns)
 In func, every path between clk and pclk is bounded by ``set_max_delay 12.5
 -ignore_clock_latency`` and has no hold check, because the crossings are
 four-phase handshakes on held data. Paths from ``rst_n`` and ``presetn`` are
-bounded the same way. The shift mode has no exception.
+bounded the same way. The shift mode needs no exception beyond its case analysis.
 
 The kit's SRAM Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns,
 which no cell meets at the slow corner. The flow reads a copy without that
@@ -159,7 +162,7 @@ c4 (east)   u_ext2     u_ext3     R90          MYR90
 
 With these turns every macro's port 0 control pins face the spine and its port
 0 data pins face the channel to its east. Port 1 data faces the channel to the
-west, and port 1 control lies along the north or south margin. The macros are
+west, and most port 1 control pins lie along the north or south margin. The macros are
 found by instance name and are fixed.
 
 Each row moves inward from its 15 um margin until the macro's top edge lies
@@ -174,17 +177,19 @@ placer keeps the channel mouths light.
 
 The pins are placed by ``flow/pins.tcl``, spread evenly and fixed.
 
-============================================================  =====  ===========================
-Ports                                                         Layer  Place
-============================================================  =====  ===========================
-``car_*``                                                     met3   west edge, along the spine
-``dec_*``                                                     met3   east edge, along the spine
-``pclk``, ``presetn``, ``apb_psel``, ``apb_penable``,         met2   south mouth of channel c0/c1
-``apb_pwrite``, ``apb_paddr``, ``apb_pready``, ``apb_pslverr``
-``clk``, ``rst_n``, ``apb_pwdata``                            met2   south mouth of channel c1/c2
-``apb_prdata``                                                met2   south mouth of channel c2/c3
-``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``         met2   south mouth of channel c3/c4
-============================================================  =====  ===========================
+===================================================  =====  ============================
+Ports                                                Layer  Place
+===================================================  =====  ============================
+``car_*``                                            met3   west edge, along the spine
+``dec_*``                                            met3   east edge, along the spine
+``pclk``, ``presetn``, ``apb_psel``,                 met2   south mouth of channel c0/c1
+``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+``apb_pready``, ``apb_pslverr``
+``clk``, ``rst_n``, ``apb_pwdata``                   met2   south mouth of channel c1/c2
+``apb_prdata``                                       met2   south mouth of channel c2/c3
+``scan_en``, ``scan_mode``, ``scan_in``,             met2   south mouth of channel c3/c4
+``scan_out``
+===================================================  =====  ============================
 
 4.3 Outline
 -----------
@@ -201,11 +206,30 @@ where w = 416.54 um and h = 683.1 um are the turned macro, m = 15 um the edge
 margin, e = 60 um the east channel, c the channel width, s the spine height
 and A the cell area. The channel starts at 70 um and the spine follows from
 the area. If the aspect W / H would exceed 1.5, the channel narrows to keep
-1.5, down to 60 um; below an aspect of 1.2 it widens instead. The channel then
+1.5, down to 60 um. Below an aspect of 1.2 it widens instead. The channel then
 snaps to the site and the spine to the row. The script writes its derivation
 to ``floorplan_outline.txt`` in the reports.
 
-MEASURED
+The first synthesis of the full design (``WINDOW`` = 12) gave the outline in
+the table below, as ``floorplan_outline.txt`` reports it.
+
+==================================  ==========================================
+Quantity                            Value
+==================================  ==========================================
+Standard cells                      121,782, of which 14,273 flops
+Cell area, flops as scan flops      903,522 um2 (814,177 um2 before scan)
+Macro footprints                    2,845,385 um2
+Channel width c                     69.92 um (plan value, aspect in range)
+Spine height s                      578.52 um
+Core W x H                          2437.54 x 1974.72 um (4.81 mm2)
+Aspect                              1.234
+Utilization                         45.91 %
+``CORE_AREA``                       4.600 5.440 2442.140 1980.160
+``DIE_AREA``                        0 0 2446.740 1985.600
+==================================  ==========================================
+
+The floorplan then removes 472 flops that drive nothing, so the scan-inserted
+netlist fills 45.38 % of the core less macros.
 
 The outline is frozen at RTL freeze by copying ``CORE_AREA`` and ``DIE_AREA``
 from that report into ``flow/config.mk``, which the script then takes as
@@ -251,4 +275,22 @@ settings, and fails unless all of these hold:
 - every signal pin on its edge, south pins within the channel mouths, and no
   signal pin or wire above met4.
 
-RESULTS
+8 Run time
+==========
+
+With eight threads the stages of the full design took the times below, so a
+run from a clean tree takes about 21 minutes.
+
+=========  ========  ============================================================
+Stage      Time      Longest step
+=========  ========  ============================================================
+synth      5 min     ABC mapping of the four workers
+floorplan  1 min     timing repair on wire loads, held to the worst path (16 s)
+place      15 min    timing- and routability-driven global placement (14 min)
+=========  ========  ============================================================
+
+Global placement runs with its routability mode. With the macros taking 59% of
+the core, that mode reads most tiles over the macros as overflowed and spreads
+the cells by about 75% of their area, which adds six minutes. Without it the
+placer packs the workers tighter and the metric loop keeps only 0.38 ns at
+placement, against 1.08 ns with it.

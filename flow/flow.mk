@@ -1,0 +1,93 @@
+# ------------------------------------------------------------------------------
+# flow.mk    Make targets of the flow up to global placement
+# ------------------------------------------------------------------------------
+
+FLOW_WORK    ?= build/flow
+FLOW_CONFIG  ?= flow/config.mk
+FLOW_THREADS ?= 8
+DESIGN_JSON  ?= design.json
+
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/tdec/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/sky130hd/tdec/base
+FLOW_LOGS    = $(FLOW_WORK)/logs/sky130hd/tdec/base
+FLOW_STAMPS  = $(FLOW_WORK)/stamps
+PLACED_ODB   = $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# ORFS runs from the project's root, where the constraints find their parts.
+ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
+       -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+       DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+       WORK_HOME=$(abspath $(FLOW_WORK)) \
+       NUM_CORES=$(FLOW_THREADS)
+
+# ------------------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------------------
+
+FLOW_RTL        = $(shell jq -r '.files[]' $(DESIGN_JSON))
+SYNTH_INPUTS    = $(DESIGN_JSON) $(FLOW_RTL) $(FLOW_CONFIG) flow/synth.tcl \
+                  flow/views.tcl constraints/tdec_func.sdc constraints/tdec_common.tcl
+FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl \
+                  flow/pdn.tcl flow/scan_replace.tcl
+PLACE_INPUTS    = flow/place_report.tcl
+
+# A stage runs again only when the content of its inputs, the tools or the
+# stage before it has changed. Each stamp holds the hash that it was built from.
+flow_hash = { cat $(1); openroad -version; yosys -V; echo $(FLOW_HOME) $(PDK_ROOT); } | sha256sum | cut -c1-64
+
+# $(1) stage, $(2) inputs, $(3) stage before, $(4) database, $(5) ORFS targets
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$($(call flow_hash,$(2) $(if $(3),$(FLOW_STAMPS)/$(3)))); \
+	if [ -f $(FLOW_RESULTS)/$(4) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
+	    echo "$(1): up to date"; \
+	else \
+	    rm -f $(FLOW_STAMPS)/$(1); \
+	    start=$$(date +%s); \
+	    $(ORFS) $(5) || exit 1; \
+	    echo "$(1) $$(( $$(date +%s) - start )) s" >> $(FLOW_WORK)/stage_times.txt; \
+	    echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+.PHONY: flow-views synth floorplan place
+
+flow-views:
+	@tclsh flow/views.tcl $(FLOW_WORK)/views
+
+# The first reading of the constraints must find every object they name.
+synth: flow-views
+	$(call flow_stage,synth,$(SYNTH_INPUTS),,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+	@! grep -E 'STA-0(35[0-9]|36[0-9]|471)' $(FLOW_LOGS)/1_synth.log || \
+	    { echo "synth: the constraints name objects that do not exist"; exit 1; }
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),synth,2_floorplan.odb,do-floorplan)
+
+place: floorplan
+	$(call flow_stage,place,$(PLACE_INPUTS),floorplan,3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+# ------------------------------------------------------------------------------
+# Reports and checks
+# ------------------------------------------------------------------------------
+
+.PHONY: synth-units place-image flow-clean
+
+synth-units: synth
+	env UNITS_RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit flow/report_units.tcl \
+	    | grep -v '^\[INFO' | tee $(FLOW_REPORTS)/synth_units.txt
+
+place-image: place
+	env IMAGE_DEF=$(FLOW_RESULTS)/3_3_place_gp.def IMAGE_PNG=$(abspath $(FLOW_WORK))/tdec_placed.png \
+	    IMAGE_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	                $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	                $(abspath $(FLOW_WORK))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+	    klayout -zz -r flow/image.py | tee $(FLOW_REPORTS)/placed_units.txt
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

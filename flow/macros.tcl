@@ -1,0 +1,105 @@
+# ------------------------------------------------------------------------------
+# macros.tcl    SRAM placement, keep-outs and pins of tdec
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+
+set margin       $::env(EDGE_MARGIN)
+set east_channel $::env(EAST_CHANNEL_WIDTH)
+set mouth_depth  20.0
+set site_width   0.46
+
+# ------------------------------------------------------------------------------
+# Macro lookup
+# ------------------------------------------------------------------------------
+
+# Columns run west to east, each with its north and south memory.
+set columns {
+    {u_tone  u_bnd}
+    {u_chan0 u_chan2}
+    {u_chan1 u_chan3}
+    {u_ext0  u_ext1}
+    {u_ext2  u_ext3}
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+proc find_macro {macros name} {
+    set found [lmap inst $macros {
+        if {![regexp "(^|/)${name}(/|\$)" [$inst getName]]} continue
+        set inst
+    }]
+    if {[llength $found] != 1} {
+        utl::error FLW 10 "macros.tcl: [llength $found] macros match $name"
+    }
+    return [lindex $found 0]
+}
+
+# ------------------------------------------------------------------------------
+# Columns and rows
+# ------------------------------------------------------------------------------
+
+set master [[lindex $macros 0] getMaster]
+set macro_width  [expr {[$master getHeight] / double($dbu)}]
+set macro_height [expr {[$master getWidth] / double($dbu)}]
+set channel [expr {($core_x1 - $core_x0 - $margin - 5 * $macro_width - $east_channel) / 4}]
+
+# A macro's top edge 0.8 um above a 6.9 um routing tile line (15 met2
+# tracks) left its pins routable, where 2.5 and 3.6 um overflowed. Each row
+# moves inward from its 15 um margin to the next such line.
+set tile 6.9
+set south_top [expr {ceil(($core_y0 + $margin + $macro_height - 0.8) / $tile) * $tile + 0.8}]
+set north_top [expr {floor(($core_y1 - $margin - 0.8) / $tile) * $tile + 0.8}]
+set south_y [expr {$south_top - $macro_height}]
+set north_y [expr {$north_top - $macro_height}]
+
+# North macros are turned R90 and south macros MYR90, so that port 0 control
+# pins face the spine and port 0 data pins face the channel to the east.
+set column_x {}
+foreach pair $columns {
+    set x [expr {$core_x0 + $margin + [llength $column_x] * ($macro_width + $channel)}]
+    set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
+    foreach name $pair y [list $north_y $south_y] orient {R90 MYR90} {
+        set inst [find_macro $macros $name]
+        $inst setOrient $orient
+        $inst setLocation 0 0
+        set box [$inst getBBox]
+        $inst setLocation [expr {round($x * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
+        $inst setPlacementStatus FIRM
+        puts [format "macros.tcl: %-8s %-24s %-6s %9.3f %9.3f" $name [$inst getName] $orient $x $y]
+    }
+    lappend column_x $x
+}
+
+# Channel c runs east of column c, and the last one is the east channel.
+set channel_x0 [lmap x $column_x {expr {$x + $macro_width}}]
+set channel_x1 [concat [lrange $column_x 1 end] $core_x1]
+
+# ------------------------------------------------------------------------------
+# Channel mouths
+# ------------------------------------------------------------------------------
+
+# The placer fills the channels up to the spine, and routing then overflows
+# where the channels open. Soft blockages keep both ends of every channel
+# lighter, and repair buffers may still go there.
+foreach x0 $channel_x0 x1 $channel_x1 {
+    foreach y0 [list $south_y [expr {$south_top - $mouth_depth}] $north_y [expr {$north_top - $mouth_depth}]] {
+        set blockage [odb::dbBlockage_create $block \
+            [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round(($y0 + $mouth_depth) * $dbu)}]]
+        $blockage setSoft
+    }
+}
+
+source [file join [file dirname [info script]] pins.tcl]

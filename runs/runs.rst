@@ -1,0 +1,17 @@
+==============================================================================
+runs.rst    Table of flow and sign-off runs of tdec
+==============================================================================
+
+1 Runs
+======
+
+Each row is one run of the flow on the full design, at the slow corner (ss,
+1.60 V, 100 C) with ideal clocks unless the record says otherwise. Slack is in
+ns on ``clk``, areas are standard-cell areas in um2, and a dash marks a figure
+that the stage does not give.
+
+=====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================
+Run    Commit      Stage reached   WNS      TNS    Hold    Overflow  DRC  Area     Record
+=====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================
+1      20d3d22     global place    0.000    0.000  0.056   -         -    893187   ``01_trial_netlist.rst``
+=====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================

@@ -1,0 +1,418 @@
+# ------------------------------------------------------------------------------
+# check_floorplan.tcl    Floorplan and scan targets on a placed database
+# ------------------------------------------------------------------------------
+#
+# openroad -exit scripts/check_floorplan.tcl, from the project's root. CHECK_ODB
+# and FLOW_CONFIG name another database or settings file, and
+# CHECK_SCAN_STITCHED=1 makes a tied clock-gate test enable a failure.
+
+set failures 0
+
+proc check {ok message} {
+    global failures
+    if {$ok} {
+        puts "check_floorplan: pass  $message"
+    } else {
+        puts "check_floorplan: FAIL  $message"
+        incr failures
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Inputs
+# ------------------------------------------------------------------------------
+
+set odb_path build/flow/results/sky130hd/tdec/base/3_3_place_gp.odb
+if {[info exists ::env(CHECK_ODB)]} {
+    set odb_path $::env(CHECK_ODB)
+}
+if {![file exists $odb_path]} {
+    puts "check_floorplan: FAIL  no database at $odb_path"
+    exit 1
+}
+set config_path flow/config.mk
+if {[info exists ::env(FLOW_CONFIG)]} {
+    set config_path $::env(FLOW_CONFIG)
+}
+set settings [dict create]
+set channel [open $config_path r]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+        dict set settings $name $value
+    }
+}
+close $channel
+foreach name {CORE_UTILIZATION_TARGET CORE_ASPECT_MIN CORE_ASPECT_MAX CHANNEL_WIDTH_MIN
+              EAST_CHANNEL_WIDTH EDGE_MARGIN MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+    if {![dict exists $settings $name]} {
+        puts "check_floorplan: FAIL  $name missing from $config_path"
+        exit 1
+    }
+}
+
+read_db $odb_path
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+    global dbu
+    return [expr {$value / double($dbu)}]
+}
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set margin [dict get $settings EDGE_MARGIN]
+set tile 6.9
+
+# ------------------------------------------------------------------------------
+# Utilization and aspect
+# ------------------------------------------------------------------------------
+
+# The rule counts the scan-inserted netlist. Buffers that placement and
+# repair insert are marked TIMING and are reported apart.
+set cell_area   0.0
+set repair_area 0.0
+set macro_area  0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } elseif {[$master isEndCap] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"
+              || [string match *decap* [$master getName]]} {
+        continue
+    } elseif {[$inst getSourceType] eq "TIMING"} {
+        set repair_area [expr {$repair_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set free_area [expr {$core_area - $macro_area}]
+set utilization [expr {100 * $cell_area / $free_area}]
+set target [dict get $settings CORE_UTILIZATION_TARGET]
+check [expr {abs($utilization - $target) <= 2.0}] \
+    [format "utilization %.2f %% of the core less macros, target %s %% within 2" $utilization $target]
+puts [format "check_floorplan: info  with inserted buffers %.2f %%" [expr {100 * ($cell_area + $repair_area) / $free_area}]]
+
+set aspect [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
+check [expr {$aspect >= [dict get $settings CORE_ASPECT_MIN] && $aspect <= [dict get $settings CORE_ASPECT_MAX]}] \
+    [format "core %.1f x %.1f um, aspect %.3f" [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $aspect]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+set columns {
+    {u_tone  u_bnd}
+    {u_chan0 u_chan2}
+    {u_chan1 u_chan3}
+    {u_ext0  u_ext1}
+    {u_ext2  u_ext3}
+}
+check [expr {[llength $macros] == 10}] "[llength $macros] macros"
+
+# The edge that holds a pin, as seen from the macro's own outline.
+proc pin_edge {inst pin} {
+    set box [$inst getBBox]
+    set pin_box [[$inst findITerm $pin] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set distances [list \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north \
+        [expr {$x - [$box xMin]}] west  [expr {[$box xMax] - $x}] east]
+    set best [lindex [lsort -stride 2 -index 0 -integer $distances] 1]
+    return $best
+}
+
+set previous_east ""
+set column_index 0
+set mouths {}
+foreach pair $columns {
+    set placed {}
+    foreach name $pair row {north south} {
+        set found [lmap inst $macros {
+            if {![regexp "(^|/)${name}(/|\$)" [$inst getName]]} continue
+            set inst
+        }]
+        if {[llength $found] != 1} {
+            check 0 "$name: [llength $found] macros match"
+            continue
+        }
+        set inst [lindex $found 0]
+        set box [$inst getBBox]
+        set x0 [um [$box xMin]]
+        set y0 [um [$box yMin]]
+        set x1 [um [$box xMax]]
+        set y1 [um [$box yMax]]
+        set spine_side [expr {$row eq "north" ? "south" : "north"}]
+        set edge_gap [expr {$row eq "north" ? $core_y1 - $y1 : $y0 - $core_y0}]
+        set faults {}
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "not fixed"
+        }
+        if {[pin_edge $inst clk0] ne $spine_side || [pin_edge $inst dout0[0]] ne "east"} {
+            lappend faults "port 0 control not toward the spine or data not east"
+        }
+        if {$edge_gap < $margin - 0.005 || $edge_gap >= $margin + $tile} {
+            lappend faults "margin to the $row edge"
+        }
+        if {fmod($y1 - 0.8 + 0.001, $tile) >= 0.002} {
+            lappend faults "top edge not 0.8 um above a $tile um line"
+        }
+        if {$x0 < $core_x0 || $x1 > $core_x1 || $y0 < $core_y0 || $y1 > $core_y1} {
+            lappend faults "outside the core"
+        }
+        check [expr {[llength $faults] == 0}] [format "%-8s %-6s %s row, %.2f um from the edge, top at %.3f %s" \
+            $name [$inst getOrient] $row $edge_gap $y1 [join $faults ", "]]
+        lappend placed $x0 $x1
+        if {$row eq "north"} {
+            set north_y0 $y0
+            set north_y1 $y1
+        } else {
+            set south_y0 $y0
+            set south_y1 $y1
+        }
+    }
+    if {[llength $placed] != 4} {
+        incr column_index
+        continue
+    }
+    lassign $placed north_x0 north_x1 south_x0 south_x1
+    check [expr {abs($north_x0 - $south_x0) < 0.005}] "column c$column_index: north and south aligned"
+    if {$previous_east eq ""} {
+        check [expr {$north_x0 - $core_x0 >= $margin - 0.005}] \
+            [format "west margin %.2f um" [expr {$north_x0 - $core_x0}]]
+    } else {
+        set width [expr {$north_x0 - $previous_east}]
+        check [expr {$width >= [dict get $settings CHANNEL_WIDTH_MIN] - 0.005}] \
+            [format "channel west of c%d %.2f um" $column_index $width]
+        lappend mouths $previous_east $north_x0
+    }
+    set previous_east $north_x1
+    incr column_index
+}
+if {$previous_east ne ""} {
+    set width [expr {$core_x1 - $previous_east}]
+    check [expr {$width >= [dict get $settings EAST_CHANNEL_WIDTH] - 0.5}] \
+        [format "east channel %.2f um" $width]
+}
+
+set overlaps 0
+foreach inst $macros {
+    foreach other $macros {
+        if {$inst eq $other} continue
+        set a [$inst getBBox]
+        set b [$other getBBox]
+        if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+            incr overlaps
+        }
+    }
+}
+check [expr {$overlaps == 0}] "[expr {$overlaps / 2}] macro pairs overlap"
+
+# ------------------------------------------------------------------------------
+# Density by region
+# ------------------------------------------------------------------------------
+
+# Cells count by their centre, netlist cells apart from the buffers that the
+# flow inserted. Reported only.
+if {[info exists north_y0] && [info exists south_y1] && $previous_east ne ""} {
+    set regions [list \
+        spine [list $core_x0 $south_y1 $core_x1 $north_y0] \
+        "north margin" [list $core_x0 $north_y1 $core_x1 $core_y1] \
+        "south margin" [list $core_x0 $core_y0 $core_x1 $south_y0]]
+    set index 1
+    foreach {x0 x1} [concat $mouths $previous_east $core_x1] {
+        set name [expr {$index == 5 ? "east channel" : "channel c[expr {$index - 1}]/c$index"}]
+        lappend regions "$name north" [list $x0 $north_y0 $x1 $north_y1]
+        lappend regions "$name south" [list $x0 $south_y0 $x1 $south_y1]
+        incr index
+    }
+    set density [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        set kind [expr {[$inst getSourceType] eq "TIMING" ? "inserted" : "netlist"}]
+        foreach {name box} $regions {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                dict set density $name,$kind [expr {[dict exists $density $name,$kind] ? [dict get $density $name,$kind] + $area : $area}]
+                break
+            }
+        }
+    }
+    foreach {name box} $regions {
+        lassign $box x0 y0 x1 y1
+        set region_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+        set netlist  [expr {[dict exists $density $name,netlist] ? [dict get $density $name,netlist] : 0.0}]
+        set inserted [expr {[dict exists $density $name,inserted] ? [dict get $density $name,inserted] : 0.0}]
+        puts [format "check_floorplan: info  %-24s %9.0f um2  netlist %5.1f %%  with buffers %5.1f %%" \
+            $name $region_area [expr {100 * $netlist / $region_area}] [expr {100 * ($netlist + $inserted) / $region_area}]]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unconnected [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+check [expr {[llength $unconnected] == 0}] \
+    "[llength $unconnected] supply pins unconnected [lrange $unconnected 0 3]"
+
+# ------------------------------------------------------------------------------
+# Keep-outs
+# ------------------------------------------------------------------------------
+
+set halo [dict get $settings MACRO_HALO]
+set rows_in_halo 0
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set reach [expr {round(($halo - 0.01) * $dbu)}]
+        if {[$row_box xMax] > [$box xMin] - $reach && [$row_box xMin] < [$box xMax] + $reach
+                && [$row_box yMax] > [$box yMin] - $reach && [$row_box yMin] < [$box yMax] + $reach} {
+            incr rows_in_halo
+        }
+    }
+}
+check [expr {$rows_in_halo == 0}] "$rows_in_halo rows inside a $halo um macro halo"
+
+set soft 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+        incr soft
+    }
+}
+check [expr {$soft >= 20}] "$soft soft blockages over channel mouths"
+
+# ------------------------------------------------------------------------------
+# Pins and layers
+# ------------------------------------------------------------------------------
+
+set sides {car_* west dec_* east apb_* south scan_* south clk south pclk south rst_n south presetn south}
+set misplaced {}
+set outside_mouths {}
+set high_pins {}
+set max_layer [[[$block getTech] findLayer [dict get $settings MAX_ROUTING_LAYER]] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set side ""
+    foreach {pattern wanted} $sides {
+        if {[string match $pattern $name]} {
+            set side $wanted
+            break
+        }
+    }
+    set bpins [$bterm getBPins]
+    if {$side eq "" || [llength $bpins] == 0} {
+        lappend misplaced $name
+        continue
+    }
+    foreach box [[lindex $bpins 0] getBoxes] {
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set at [dict create \
+            west  [expr {$x - [um [$die xMin]] < 2}] \
+            east  [expr {[um [$die xMax]] - $x < 2}] \
+            south [expr {$y - [um [$die yMin]] < 2}]]
+        if {![dict get $at $side]} {
+            lappend misplaced $name
+        }
+        if {$side eq "south"} {
+            set inside 0
+            foreach {mouth_x0 mouth_x1} $mouths {
+                if {$x > $mouth_x0 && $x < $mouth_x1} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                lappend outside_mouths $name
+            }
+        }
+        if {[[$box getTechLayer] getRoutingLevel] > $max_layer} {
+            lappend high_pins $name
+        }
+    }
+}
+check [expr {[llength $misplaced] == 0}] "signal pins on their edges ([llength $misplaced] off: [lrange $misplaced 0 7])"
+check [expr {[llength $outside_mouths] == 0}] "south pins within channel mouths ([llength $outside_mouths] outside)"
+check [expr {[llength $high_pins] == 0}] "signal pins at or below [dict get $settings MAX_ROUTING_LAYER]"
+
+check [expr {[dict get $settings MIN_ROUTING_LAYER] eq "met1" && [dict get $settings MAX_ROUTING_LAYER] eq "met4"}] \
+    "signal routing on [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER]"
+
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {[[$decoder getLayer] getRoutingLevel] > $max_layer} {
+            incr high_wires
+            break
+        }
+    }
+}
+check [expr {$high_wires == 0}] "$high_wires signal nets routed above [dict get $settings MAX_ROUTING_LAYER]"
+
+# ------------------------------------------------------------------------------
+# Clock gate test enables
+# ------------------------------------------------------------------------------
+
+set gates 0
+set tied 0
+foreach inst [$block getInsts] {
+    if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} continue
+    incr gates
+    set net [[$inst findITerm SCE] getNet]
+    set driven 0
+    if {$net ne "NULL"} {
+        if {[llength [$net getBTerms]] > 0} {
+            set driven 1
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![string match *__conb_* [[[$iterm getInst] getMaster] getName]]} {
+                set driven 1
+            }
+        }
+    }
+    if {!$driven} {
+        incr tied
+    }
+}
+set stitched [expr {[info exists ::env(CHECK_SCAN_STITCHED)] && $::env(CHECK_SCAN_STITCHED)}]
+if {$stitched} {
+    check [expr {$tied == 0}] "$tied of $gates clock gate test enables tied"
+} elseif {$tied > 0} {
+    puts "check_floorplan: WARNING  $tied of $gates clock gate test enables tied, chains not stitched yet"
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+
+if {$failures > 0} {
+    puts "check_floorplan: $failures failed"
+    exit 1
+}
+puts "check_floorplan: all passed"
