@@ -53,9 +53,15 @@ check-floorplan: place
 # ------------------------------------------------------------------------------
 
 # The flow takes eight threads and the function checks four, side by side.
-ci-function: function own-tests
+# Each side is one recipe, so that neither waits for a job slot.
+ci-function:
+	$(MAKE) function
+	$(MAKE) own-tests
 
-ci-layout: place early check-floorplan
+ci-layout:
+	$(MAKE) place
+	$(MAKE) early
+	$(MAKE) check-floorplan
 
 ci:
-	$(MAKE) -j2 --output-sync=target ci-function ci-layout
+	$(MAKE) -j2 --output-sync=recurse ci-function ci-layout

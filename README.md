@@ -9,35 +9,70 @@ blocks leave on a 32-bit stream with a status word, and software controls the
 block over APB3. The block is hardened flat in sky130hd at 80 MHz with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, and the review findings with their cover are in
-`doc/design_review.rst`.
+![Placed design, cells coloured by unit](doc/tdec_placed.png)
+
+The picture shows the trial netlist after global placement: two rows of five
+SRAMs turned by 90 degrees, the logic spine between them and the channels
+between the columns.
 
 ## Status
 
-Not signed off. The trial netlist is being brought up. The table below gives
-each target against the measured result, with the run and commit it comes
-from.
+**Not signed off.** The trial netlist is complete at full size and placed on
+its floorplan. Clock tree, routing, GDS and the whole sign-off run are not done
+yet, and `signoff/pending` lists every check that cannot pass before them.
 
-| Target | Limit | Measured | Run |
+The table gives each target against the measured result. Bench figures come
+from `signoff run --only lock,design,bench,mutants` at commit FIGCOMMIT;
+placement figures come from run 2 of `runs/runs.rst`, at the same commit.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Longest half-iteration | 580 cycles | open | - |
-| Throughput, cap 4, early stop off | 71 Mbit/s | open | - |
-| Placed WNS on `clk` | -0.625 ns | open | - |
-| Metric loop slack at placement | 0.5 ns | open | - |
-| Utilization at placement | 46% | open | - |
+| Longest half-iteration | 580 cycles | 543 (W = 12), 555 (W = 24) | bench, `tests/halfiter_bound.sh` |
+| Throughput, cap 4, early stop off | 71 Mbit/s | 77.15 Mbit/s | bench, workload run |
+| Bench runs | all pass | 12 of 12 | sign-off `bench` |
+| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 75% | sign-off `mutants` |
+| No unknown control output after reset | none | none | `tests/xprop_reset.sh` |
+| WNS on `clk` at global placement | -0.625 ns | PLACEWNS | run 2 |
+| Metric loop slack at placement | 0.5 ns | PLACELOOP | run 2 |
+| Metric loop, maximum RC and kit update | 0.5 ns | 1.123 ns from placement; global route open | run 1, `scripts/loop_margin.tcl` |
+| Utilization by the specification's rule | 46% | PLACEUTIL | run 2, `scripts/check_floorplan.tcl` |
+| Synthesized cells | 120,000 (1.5 x 80,000) | 121,782 (missed by 1.5%) | run 2 |
+| Placed cells | about 40,000 (estimate) | PLACECELLS | run 2 |
+| Standard-cell area at placement | - | PLACEAREA um2 | run 2 |
+
+Open items, each with its figure in `signoff/pending`: the synthesized cell
+count, coverage, the metric loop at global route, the workers' placement by
+column, scan stitching, and every check that needs a routed database.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file, top `tdec` |
+| `tb/` | self-checking testbench, twelve runs |
+| `model/` | bit-exact Python reference model and the case generator |
+| `tests/` | own tests and the generated bench cases (`tests/cases/`) |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | ORFS configuration and the project's Tcl hooks |
+| `scripts/` | floorplan check and metric loop margin |
+| `signoff/` | sign-off configuration, locked limits and pending list |
+| `doc/` | specification, interface, flow and design review |
+| `runs/` | table of runs and their records |
 
 ## Tools
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD
 with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the sky130A PDK in
-`$PDK_ROOT`.
+Verilator, Icarus Verilog, KLayout, `jq`, Python 3 with NumPy, and the sky130A
+PDK in `$PDK_ROOT`.
 
 ## Test command
 
     make ci
 
-This runs the sign-off command's lock, design and bench checks, the own tests,
-the flow through global placement, the early sign-off on the placed database
-and the floorplan check. `.ci/run` calls it.
+This runs, side by side, the sign-off command's lock, design, bench and
+mutant checks with the own tests (`make ci-function`, four threads), and the
+flow through global placement with the early sign-off run and the floorplan
+check (`make ci-layout`, eight threads). `.ci/run` installs what is missing
+and calls it. `make place`, `make early` and `make loop-margin` run parts of
+it, and `make cases` regenerates the bench cases from the model.
