@@ -65,7 +65,7 @@ Floorplan       ``MAX_ROUTING_LAYER``           ``met4``, with met5 for the grid
 Placement       ``PLACE_DENSITY``               0.56
 Placement       ``BUFFER_PORTS_ARGS``           ``buf_4``, since the stock choice
                                                 is a delay cell
-Placement       ``GPL_ROUTABILITY_DRIVEN``      1, see section 8
+Placement       ``GPL_ROUTABILITY_DRIVEN``      0, see section 8
 Placement       ``POST_GLOBAL_PLACE_TCL``       ``flow/place_report.tcl``, which
                                                 connects new buffers and reports
                                                 timing
@@ -279,18 +279,18 @@ settings, and fails unless all of these hold:
 ==========
 
 With eight threads the stages of the full design took the times below, so a
-run from a clean tree takes about 21 minutes.
+run from a clean tree takes about 15 minutes.
 
 =========  ========  ============================================================
 Stage      Time      Longest step
 =========  ========  ============================================================
 synth      5 min     ABC mapping of the four workers
 floorplan  1 min     timing repair on wire loads, held to the worst path (16 s)
-place      15 min    timing- and routability-driven global placement (14 min)
+place      9 min     timing-driven global placement (8 min)
 =========  ========  ============================================================
 
-Global placement runs with its routability mode. With the macros taking 59% of
-the core, that mode reads most tiles over the macros as overflowed and spreads
-the cells by about 75% of their area, which adds six minutes. Without it the
-placer packs the workers tighter and the metric loop keeps only 0.38 ns at
-placement, against 1.08 ns with it.
+Global placement runs without its routability mode. With the macros taking
+59% of the core, that mode reads most tiles over the macros as overflowed,
+spreads the cells by about 75% of their area and adds six minutes. On this
+floorplan it also lost timing: the worst path, the workers' forward metric
+update, had -0.475 ns with it and +0.380 ns without it.

@@ -81,8 +81,6 @@ export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
 export SKIP_REPORT_METRICS    = 1
 
-# The routability mode reads the tiles over the macros as overflowed and
-# spreads the cells by about 75% of their area, which costs six minutes. It is
-# kept on because the metric loop then keeps 1.08 ns at placement, against
-# 0.38 ns without it.
-export GPL_ROUTABILITY_DRIVEN = 1
+# The routability mode reads the tiles over the macros as overflowed (63% of
+# all tiles), spreads the cells by 80% of their area and adds six minutes.
+export GPL_ROUTABILITY_DRIVEN = 0
