@@ -69,12 +69,14 @@ by their script, and flow results by their stage.
      - four workers need 129% of a spine under two columns
      - serious
      - one worker per column, spread into the channels beside it
-     - utilization by region at the first placement
+     - utilization by region at the first placement: spine 50%, channels at
+       most 43%; the workers are not yet held under their columns (open)
    * - R9
      - the metric loop budget used ordinary flops and forgot the load mux
      - serious
      - budget from the Liberty, load folded into the select
-     - placed timing of the loop at ss with scan flops
+     - placed timing of the loop at ss with scan flops: 0.380 ns at global
+       placement (run 2), 0.12 ns short, open
    * - R10
      - hold buffers from banned delay cells may spend the ECO budget
      - serious
@@ -131,7 +133,8 @@ by their script, and flow results by their stage.
      - subtraction normalization fails with the kit update's capacitance
      - serious
      - modulo normalization
-     - loop path at placement and in the ECO (open)
+     - ``scripts/loop_margin.tcl``: 0.451 ns with the kit update's RC from
+       the placement (run 2); at global route and in the ECO open
    * - R21
      - spine density of 73% with channels holding only capture registers
      - serious

@@ -455,8 +455,14 @@ derivation of the outline from the measured area is kept in section 10.1.
 10.1 Outline
 ------------
 
-The outline is derived by ``flow/floorplan.tcl`` from the synthesized area and
-recorded in the run table; its derivation is given there.
+The core width is the macro columns, four inner channels, the east channel and
+the west margin, and its height is the two macro rows, their margins and the
+spine. The spine height and the channel width are the free terms that bring
+utilization to 46% with the aspect between 1.2 and 1.5. "Implementation flow
+of tdec up to global placement", section 4.3, gives the equations. For the trial netlist, 903,522 um2
+of cells with scan flops give a core of 2437.54 x 1974.72 um (aspect 1.23),
+channels of 69.92 um and a spine of 578.52 um. The outline is fixed from the
+measured area at RTL freeze.
 
 11 Clock tree and idle power
 ============================

@@ -59,35 +59,50 @@ exceeds the size bar of 120,000 by 1.5%, which is listed as open.
 
 The outline follows from 903,522 um2 of standard cells with scan flops at 46%
 by the specification's rule: a core of 2437.54 x 1974.72 um (aspect 1.23),
-inner channels of 69.92 um and a spine of 578.52 um. Two global placements of
-the same netlist differed in the placer's routability mode.
+inner channels of 69.92 um and a spine of 578.52 um. Three global placements
+of the same netlist decided the placer's routability mode. Run 1 used an
+earlier floorplan, runs 2 and 3 the committed one.
 
-==============================  ==============  ==============
-Figure (slow corner, ideal)     Routability on  Routability off
-==============================  ==============  ==============
-WNS on clk (ns)                 0.000           0.000
-Worst clk path slack (ns)       1.075           0.380
-Worst hold slack (ns)           0.056           0.086
-Global placement time (min)     15              8
-==============================  ==============  ==============
+==============================  ======  ======  ======
+Figure (slow corner, ideal)     Run 1   Run 2   Run 3
+==============================  ======  ======  ======
+Routability mode                on      off     on
+WNS on clk (ns)                 0.000   0.000   -0.475
+Worst clk path slack (ns)       1.075   0.380   -0.475
+Worst hold slack (ns)           0.056   0.086   0.098
+Global placement time (min)     15      8       15
+==============================  ======  ======  ======
 
-The worst ``clk`` path is the forward metric update of a worker, from its
-registered inputs through the branch metric to the metric register. The
-routability mode is kept, because without it the workers are packed tighter
-and the loop falls below the 0.5 ns that the specification asks at placement.
+On the committed floorplan the routability mode spread the cells by 65% of
+their area and lost 0.855 ns on the worst path, so it is off. The worst
+``clk`` path of run 2 is the forward metric update of worker 0, from its
+registered inputs through the branch metrics, the four sums, the comparisons
+and the select into the metric register::
 
-With maximum RC and the kit update's capacitance (``scripts/loop_margin.tcl``
-on the routability-on database, wires from the placement) the loop keeps
-1.123 ns. A global route of the same database with those values did not remove
-its overflow within 45 minutes and was stopped, so the loop at global route is
-not measured yet.
+    g_worker[0].u_siso/alpha[72]$_DFFE_PP_/D   11.632   11.251   0.380 (MET)
+    g_worker[0].u_siso/alpha[68]$_DFFE_PP_/D   11.640   11.241   0.399 (MET)
 
-The early sign-off run on the placed database passed lock, placement (taps),
-sdc, constrained and exceptions.
+That is 0.12 ns short of the 0.5 ns that the specification asks at placement.
+The branch metrics are computed in the same cycle as the recursion, which the
+specification does not require, so the next step moves them into a register
+stage of their own.
+
+With maximum RC and the kit update's capacitance (``scripts/loop_margin.tcl``,
+wires from the placement) the same path keeps 0.451 ns on run 2 and 1.123 ns
+on run 1. A global route of run 1 with those values did not remove its
+overflow within 45 minutes and was stopped, so the loop at global route is not
+measured yet.
+
+Run 2 places 130,396 cells (981,225 um2 with the placer's buffers). By the
+specification's rule utilization is 45.50% (49.86% with the flow's buffers),
+the spine holds 49.9% and every channel at most 43%. The early sign-off run on
+the placed database passed placement (taps), sdc, constrained and exceptions,
+and the floorplan check passed.
 
 4 Open
 ======
 
-The workers are not held under their own columns, the chains are not
-stitched, and the count of placed cells (130,396) is three times the estimate
+The metric loop is 0.12 ns short at placement, the workers are not held under
+their own columns, the chains are not stitched, the synthesized count is 1.5%
+over the size bar, and the count of placed cells is three times the estimate
 of 40,000. These stand in ``signoff/pending``.

@@ -7,11 +7,14 @@ runs.rst    Table of flow and sign-off runs of tdec
 
 Each row is one run of the flow on the full design, at the slow corner (ss,
 1.60 V, 100 C) with ideal clocks unless the record says otherwise. Slack is in
-ns on ``clk``, areas are standard-cell areas in um2, and a dash marks a figure
+ns on ``clk``, areas are standard-cell areas in um2 (run 1 before the
+placer's buffers, run 2 with them), and a dash marks a figure
 that the stage does not give.
 
 =====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================
 Run    Commit      Stage reached   WNS      TNS    Hold    Overflow  DRC  Area     Record
 =====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================
 1      20d3d22     global place    0.000    0.000  0.056   -         -    893187   ``01_trial_netlist.rst``
+2      c766421     global place    0.000    0.000  0.086   -         -    981225   ``01_trial_netlist.rst``
+3      768bbba     global place    -0.475   -0.859 0.098   -         -    -        ``01_trial_netlist.rst``
 =====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================

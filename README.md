@@ -22,8 +22,10 @@ its floorplan. Clock tree, routing, GDS and the whole sign-off run are not done
 yet, and `signoff/pending` lists every check that cannot pass before them.
 
 The table gives each target against the measured result. Bench figures come
-from `signoff run --only lock,design,bench,mutants` at commit FIGCOMMIT;
-placement figures come from run 2 of `runs/runs.rst`, at the same commit.
+from `signoff run --only lock,design,bench,mutants` in a CI run of commit
+815124f, whose RTL, bench and cases equal those of c766421. Placement figures
+come from run 2 of `runs/runs.rst`, at commit c766421 (`make place`, eight
+threads).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,17 +34,20 @@ placement figures come from run 2 of `runs/runs.rst`, at the same commit.
 | Bench runs | all pass | 12 of 12 | sign-off `bench` |
 | Mutants caught | 85% of 30, 70% of 20 | 86.7%, 75% | sign-off `mutants` |
 | No unknown control output after reset | none | none | `tests/xprop_reset.sh` |
-| WNS on `clk` at global placement | -0.625 ns | PLACEWNS | run 2 |
-| Metric loop slack at placement | 0.5 ns | PLACELOOP | run 2 |
-| Metric loop, maximum RC and kit update | 0.5 ns | 1.123 ns from placement; global route open | run 1, `scripts/loop_margin.tcl` |
-| Utilization by the specification's rule | 46% | PLACEUTIL | run 2, `scripts/check_floorplan.tcl` |
+| WNS on `clk` at global placement | -0.625 ns | 0.000 ns | run 2 |
+| Metric loop slack at placement | 0.5 ns | 0.380 ns (missed by 0.12 ns) | run 2 |
+| Metric loop, maximum RC and kit update | 0.5 ns | 0.451 ns from placement (missed by 0.05 ns); global route open | run 2, `scripts/loop_margin.tcl` |
+| Utilization by the specification's rule | 46% | 45.50% (49.86% with the flow's buffers) | run 2, `scripts/check_floorplan.tcl` |
 | Synthesized cells | 120,000 (1.5 x 80,000) | 121,782 (missed by 1.5%) | run 2 |
-| Placed cells | about 40,000 (estimate) | PLACECELLS | run 2 |
-| Standard-cell area at placement | - | PLACEAREA um2 | run 2 |
+| Placed cells | about 40,000 (estimate) | 130,396 | run 2 |
+| Standard-cell area at placement | - | 981,225 um2 | run 2 |
 
-Open items, each with its figure in `signoff/pending`: the synthesized cell
-count, coverage, the metric loop at global route, the workers' placement by
-column, scan stitching, and every check that needs a routed database.
+Open items, each with its figure in `signoff/pending`: the metric loop at
+placement (0.12 ns short) and at global route, the synthesized cell count,
+coverage, the workers' placement by column, scan stitching, and every check
+that needs a routed database. The specification's own turbo permutation,
+puncture patterns and channel interleaver stand in for those of IEEE 1901,
+which were not found, so decoding the standard's frames is open too.
 
 ## Layout of the repository
 
