@@ -34,6 +34,7 @@ threads).
 | Bench runs | all pass | 12 of 12 | sign-off `bench` |
 | Mutants caught | 85% of 30, 70% of 20 | 86.7%, 75% | sign-off `mutants` |
 | No unknown control output after reset | none | none | `tests/xprop_reset.sh` |
+| Line and branch coverage | 90% | 99.6% of lines, 99.1% of branches | sign-off `coverage`, commit 815124f |
 | WNS on `clk` at global placement | -0.625 ns | 0.000 ns | run 2 |
 | Metric loop slack at placement | 0.5 ns | 0.380 ns (missed by 0.12 ns) | run 2 |
 | Metric loop, maximum RC and kit update | 0.5 ns | 0.451 ns from placement (missed by 0.05 ns); global route open | run 2, `scripts/loop_margin.tcl` |
@@ -44,7 +45,7 @@ threads).
 
 Open items, each with its figure in `signoff/pending`: the metric loop at
 placement (0.12 ns short) and at global route, the synthesized cell count,
-coverage, the workers' placement by column, scan stitching, and every check
+the workers' placement by column, scan stitching, and every check
 that needs a routed database. The specification's own turbo permutation,
 puncture patterns and channel interleaver stand in for those of IEEE 1901,
 which were not found, so decoding the standard's frames is open too.
