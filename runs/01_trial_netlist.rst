@@ -99,6 +99,16 @@ the spine holds 49.9% and every channel at most 43%. The early sign-off run on
 the placed database passed placement (taps), sdc, constrained and exceptions,
 and the floorplan check passed.
 
+Run 4 continued run 2 with the flow's repair of slew and capacitance, which
+inserted 1,205 buffers in 491 nets and left WNS at 0.000 ns and the metric
+loop at 0.34 ns. Its detailed placement then stopped::
+
+    [INFO DPL-0312] Found 1741 edge spacing violations and 16 padding violations.
+    [WARNING DPL-0201] Placement check failure during legalization.
+    Error: detail_place.tcl, 38 bad optional access
+
+Legalization on this floorplan is therefore the first item of the next stage.
+
 4 Open
 ======
 
