@@ -69,6 +69,10 @@ Placement       ``GPL_ROUTABILITY_DRIVEN``      0, see section 8
 Placement       ``POST_GLOBAL_PLACE_TCL``       ``flow/place_report.tcl``, which
                                                 connects new buffers and reports
                                                 timing
+Placement       ``ENABLE_DPO``                  0, since the placement improver
+                                                stopped on this floorplan and
+                                                detailed placement is clean
+                                                without it
 ==============  ==============================  ==================================
 
 ORFS sources ``FOOTPRINT_TCL`` right after it makes the outline, so macros and

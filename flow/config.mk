@@ -84,3 +84,8 @@ export SKIP_REPORT_METRICS    = 1
 # The routability mode reads the tiles over the macros as overflowed (63% of
 # all tiles), spreads the cells by 80% of their area and adds six minutes.
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# The placement improver after legalization stopped with edge spacing
+# violations and a crash on the placed trial netlist. Without it detailed
+# placement is clean.
+export ENABLE_DPO             = 0

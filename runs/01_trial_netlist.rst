@@ -107,7 +107,10 @@ loop at 0.34 ns. Its detailed placement then stopped::
     [WARNING DPL-0201] Placement check failure during legalization.
     Error: detail_place.tcl, 38 bad optional access
 
-Legalization on this floorplan is therefore the first item of the next stage.
+The legalizer itself placed every cell, and the stop came from the
+placement improver that follows it. With that step off (``ENABLE_DPO = 0``)
+detailed placement finished with no placement violation, WNS 0.000 ns and the
+metric loop at 0.20 ns, so the improver is left off for the next stage.
 
 4 Open
 ======
