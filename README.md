@@ -36,7 +36,7 @@ threads).
 | No unknown control output after reset | none | none | `tests/xprop_reset.sh` |
 | Line and branch coverage | 90% | 99.6% of lines, 99.1% of branches | sign-off `coverage`, commit 815124f |
 | WNS on `clk` at global placement | -0.625 ns | 0.000 ns | run 2 |
-| Metric loop slack at placement | 0.5 ns | 0.380 ns (missed by 0.12 ns) | run 2 |
+| Metric loop slack at placement | 0.5 ns | 0.380 ns at global placement, 0.20 ns after detailed placement (missed by 0.12 and 0.30 ns) | runs 2 and 4 |
 | Metric loop, maximum RC and kit update | 0.5 ns | 0.451 ns from placement (missed by 0.05 ns); global route open | run 2, `scripts/loop_margin.tcl` |
 | Utilization by the specification's rule | 46% | 45.50% (49.86% with the flow's buffers) | run 2, `scripts/check_floorplan.tcl` |
 | Synthesized cells | 120,000 (1.5 x 80,000) | 121,782 (missed by 1.5%) | run 2 |
@@ -44,7 +44,8 @@ threads).
 | Standard-cell area at placement | - | 981,225 um2 | run 2 |
 
 Open items, each with its figure in `signoff/pending`: the metric loop at
-placement (0.12 ns short) and at global route, the synthesized cell count,
+placement (0.12 ns short at global placement, 0.30 ns after detailed
+placement) and at global route, the synthesized cell count,
 the workers' placement by column, scan stitching, and every check
 that needs a routed database. The specification's own turbo permutation,
 puncture patterns and channel interleaver stand in for those of IEEE 1901,
