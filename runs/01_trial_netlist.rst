@@ -112,6 +112,10 @@ placement improver that follows it. With that step off (``ENABLE_DPO = 0``)
 detailed placement finished with no placement violation, WNS 0.000 ns and the
 metric loop at 0.20 ns, so the improver is left off for the next stage.
 
+A CI run of commit 3e63bc1 from a clean checkout wrote a placed database
+equal to run 2's byte for byte, at eight threads, and took 26 minutes in all
+with the function checks beside the flow.
+
 4 Open
 ======
 
