@@ -18,4 +18,5 @@ Run    Commit      Stage reached   WNS      TNS    Hold    Overflow  DRC  Area  
 2      c766421     global place    0.000    0.000  0.086   -         -    981225   ``01_trial_netlist.rst``
 3      768bbba     global place    -0.475   -0.859 0.098   -         -    -        ``01_trial_netlist.rst``
 4      c766421     detail place    0.000    0.000  -       -         -    -        ``01_trial_netlist.rst``
+5      c766421     global route    -7.804   -      -       175163    -    -        ``03_trial_route.rst``
 =====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================
