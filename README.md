@@ -37,11 +37,17 @@ threads).
 | Line and branch coverage | 90% | 99.6% of lines, 99.1% of branches | sign-off `coverage`, commit 815124f |
 | WNS on `clk` at global placement | -0.625 ns | 0.000 ns | run 2 |
 | Metric loop slack at placement | 0.5 ns | 0.380 ns at global placement, 0.20 ns after detailed placement (missed by 0.12 and 0.30 ns) | runs 2 and 4 |
-| Metric loop, maximum RC and kit update | 0.5 ns | 0.451 ns from placement (missed by 0.05 ns); global route open | run 2, `scripts/loop_margin.tcl` |
+| Metric loop, maximum RC and kit update | 0.5 ns | 0.451 ns from placement (missed by 0.05 ns); -7.804 ns from a congested global route | runs 2 and 5, `scripts/loop_margin.tcl` |
+| Global route overflow | 0 | 175,163 (met1 112%, met2 106% of capacity) | run 5 |
 | Utilization by the specification's rule | 46% | 45.50% (49.86% with the flow's buffers) | run 2, `scripts/check_floorplan.tcl` |
 | Synthesized cells | 120,000 (1.5 x 80,000) | 121,782 (missed by 1.5%) | run 2 |
 | Placed cells | about 40,000 (estimate) | 130,396 | run 2 |
 | Standard-cell area at placement | - | 981,225 um2 | run 2 |
+
+The placed trial netlist does not route: its global route ends with an
+overflow of 175,163, because about 130,000 cells share the spine and channels
+while the macros block met1 to met3 over 59% of the core. That is the first
+item of the next stage (`runs/03_trial_route.rst`).
 
 Open items, each with its figure in `signoff/pending`: the metric loop at
 placement (0.12 ns short at global placement, 0.30 ns after detailed
