@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow.mk    Make targets of the flow up to global placement
+# flow.mk    Make targets of the flow stages
 # ------------------------------------------------------------------------------
 
 FLOW_WORK    ?= build/flow
@@ -25,21 +25,30 @@ ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory \
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-FLOW_RTL        = $(shell jq -r '.files[]' $(DESIGN_JSON))
-SYNTH_INPUTS    = $(DESIGN_JSON) $(FLOW_RTL) $(FLOW_CONFIG) flow/synth.tcl \
-                  flow/views.tcl constraints/tdec_func.sdc constraints/tdec_common.tcl
-FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl \
-                  flow/pdn.tcl flow/scan_replace.tcl
-PLACE_INPUTS    = flow/place_report.tcl
+FLOW_RTL         = $(shell jq -r '.files[]' $(DESIGN_JSON))
+FLOW_COMMON      = $(DESIGN_JSON) flow/config.mk flow/views.tcl \
+                   constraints/tdec_func.sdc constraints/tdec_common.tcl
+SYNTH_INPUTS     = $(FLOW_COMMON) $(FLOW_RTL) flow/synth.mk flow/synth.tcl
+FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.mk flow/floorplan.tcl flow/macros.tcl \
+                   flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl
+PLACE_INPUTS     = $(FLOW_COMMON) flow/place.mk flow/global_place.tcl flow/clock_gates.tcl \
+                   flow/place_report.tcl
+DETAIL_INPUTS    = $(FLOW_COMMON) flow/place.mk flow/padding.tcl
+CTS_INPUTS       = $(FLOW_COMMON) flow/cts.mk flow/cts.tcl flow/padding.tcl
+GRT_INPUTS       = $(FLOW_COMMON) flow/route.mk flow/global_route.tcl flow/padding.tcl
+ROUTE_INPUTS     = $(FLOW_COMMON) flow/route.mk
+FINISH_INPUTS    = $(FLOW_COMMON) flow/route.mk
 
 # A stage runs again only when the content of its inputs, the tools or the
-# stage before it has changed. Each stamp holds the hash that it was built from.
+# database of the stage before it has changed. Each stamp holds the hash that
+# the stage was built from.
 flow_hash = { cat $(1); openroad -version; yosys -V; echo $(FLOW_HOME) $(PDK_ROOT); } | sha256sum | cut -c1-64
 
-# $(1) stage, $(2) inputs, $(3) stage before, $(4) database, $(5) ORFS targets
+# $(1) stage, $(2) inputs, $(3) database of the stage before, $(4) database,
+# $(5) ORFS targets
 define flow_stage
 	@mkdir -p $(FLOW_STAMPS)
-	@hash=$$($(call flow_hash,$(2) $(if $(3),$(FLOW_STAMPS)/$(3)))); \
+	@hash=$$($(call flow_hash,$(2) $(if $(3),$(FLOW_RESULTS)/$(3)))); \
 	if [ -f $(FLOW_RESULTS)/$(4) ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then \
 	    echo "$(1): up to date"; \
 	else \
@@ -55,7 +64,7 @@ endef
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: flow-views synth floorplan place
+.PHONY: flow-views synth floorplan place detail-place cts grt route finish
 
 flow-views:
 	@tclsh flow/views.tcl $(FLOW_WORK)/views
@@ -67,10 +76,25 @@ synth: flow-views
 	    { echo "synth: the constraints name objects that do not exist"; exit 1; }
 
 floorplan: synth
-	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),synth,2_floorplan.odb,do-floorplan)
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),1_2_yosys.v,2_floorplan.odb,do-floorplan)
 
 place: floorplan
-	$(call flow_stage,place,$(PLACE_INPUTS),floorplan,3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call flow_stage,place,$(PLACE_INPUTS),2_floorplan.odb,3_3_place_gp.odb,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+detail-place: place
+	$(call flow_stage,detail-place,$(DETAIL_INPUTS),3_3_place_gp.odb,3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: detail-place
+	$(call flow_stage,cts,$(CTS_INPUTS),3_place.odb,4_cts.odb,do-cts)
+
+grt: cts
+	$(call flow_stage,grt,$(GRT_INPUTS),4_cts.odb,5_1_grt.odb,do-5_1_grt)
+
+route: grt
+	$(call flow_stage,route,$(ROUTE_INPUTS),5_1_grt.odb,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+finish: route
+	$(call flow_stage,finish,$(FINISH_INPUTS),5_route.odb,6_final.gds,do-finish do-gds)
 
 # ------------------------------------------------------------------------------
 # Reports and checks

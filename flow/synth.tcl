@@ -7,8 +7,7 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 set top $::env(DESIGN_NAME)
-set synth_args [concat $::env(SYNTH_ARGS) \
-    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+set synth_args $::env(SYNTH_ARGS)
 
 # ------------------------------------------------------------------------------
 # Coarse synthesis, hierarchy kept
@@ -18,6 +17,9 @@ set synth_args [concat $::env(SYNTH_ARGS) \
 # equal registers of different workers are not merged into one.
 synth -top $top -run :fine
 keep_hierarchy
+# The add-compare-select logic is merged into its worker. Mapped on its own
+# it costs the worker a fifth more cells.
+setattr -mod -unset keep_hierarchy tdec_acs*
 synth -top $top -flatten -run coarse:fine {*}$synth_args
 synth -top $top -run fine: {*}$synth_args
 

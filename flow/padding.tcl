@@ -1,0 +1,7 @@
+# ------------------------------------------------------------------------------
+# padding.tcl    Placement padding before each legalization
+# ------------------------------------------------------------------------------
+
+# A tie cell that abuts some cells (o21ai_0, and3_1) breaks the kit's npc.2
+# spacing rule, so tie cells keep one site free on either side.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
