@@ -13,6 +13,7 @@
     "rtl/tdec_chbuf.sv",
     "rtl/tdec_ilv.sv",
     "rtl/tdec_xbar.sv",
+    "rtl/tdec_acs.sv",
     "rtl/tdec_siso.sv",
     "rtl/tdec_nii.sv",
     "rtl/tdec_iter.sv",
@@ -61,11 +62,11 @@
       "+test=robo",
       "+test=perm3",
       "+test=frames",
-      "+test=early",
-      "+test=early_cap",
-      "+test=backpressure +case=workload +seed=3",
+      "+test=early +stall=15000",
+      "+test=early_cap +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=backpressure +case=workload +seed=3 +stall=15000",
       "+test=core_reset +case=lowsnr +seed=5",
-      "+test=apb_reset +case=rates +seed=9",
+      "+test=apb_reset +seed=9",
       "+test=random +case=lowsnr +seed=2"
     ]
   },

@@ -227,11 +227,31 @@ after the core reset ends is served normally.
 6.2 APB reset alone
 -------------------
 
-While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low. The core
-keeps its configuration and goes on decoding. A write whose request reached
-the core before the reset has taken effect; one that had not, has not.
-``apb_pready`` stays low until the slave has left reset, so an access that
-starts in the first cycle after ``presetn`` rises waits and is then served.
+While ``presetn`` is low, ``apb_pready`` and ``apb_pslverr`` are low. The APB
+reset is also carried into the core clock domain through a two-flop
+synchronizer. For as long as the core sees it, every register of the register
+map and the active permutation are held at their reset values (section 4.2).
+Register writes made before the reset are lost, also those whose access had
+ended normally. The tone map keeps its contents, and the sequence field of the
+status word is not cleared.
+
+Blocks being filled or decoded go on with the settings they took at their
+block mark and at the start of their decoding, and blocks that start later use
+the reset values. Because CTRL returns to 0, ``car_ready`` falls at the third
+or fourth rising edge of ``clk`` after ``presetn`` falls and stays low until
+software sets CTRL bit 0 again. A PHY block that was being received then
+continues.
+
+An access cut by ``presetn`` is dropped in the core. A tone-map write cut in
+this way may have landed before the clear, but never lands after it.
+``apb_pready`` stays low until the slave has left reset, and the clear ends
+before the slave can take an access. An access that starts in the first cycle
+after ``presetn`` rises therefore waits and is served after the clear, so a
+read returns the reset value.
+
+In functional mode a ``presetn`` pulse of any length clears the registers.
+With ``scan_mode`` high the synchronizer is fed from the pin, and ``presetn``
+must then stay low for at least two ``clk`` periods.
 
 7 Flow of a block
 =================

@@ -41,6 +41,7 @@ module tdec #(
   logic       core_rst_n;
   logic       apb_rst_n;
   logic       core_rst_pclk_n;
+  logic       apb_rst_clk_n;
   logic       front_clk;
   logic       chbuf_clk;
   logic [3:0] worker_clk;
@@ -68,6 +69,7 @@ module tdec #(
     .core_rst_n      (core_rst_n),
     .apb_rst_n       (apb_rst_n),
     .core_rst_pclk_n (core_rst_pclk_n),
+    .apb_rst_clk_n   (apb_rst_clk_n),
     .front_clk       (front_clk),
     .chbuf_clk       (chbuf_clk),
     .worker_clk      (worker_clk),
@@ -127,6 +129,7 @@ module tdec #(
     .apb_pslverr     (apb_pslverr),
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .apb_rst_clk_n   (apb_rst_clk_n),
     .cfg_enable      (cfg_enable),
     .cfg_map         (cfg_map),
     .cfg_rate        (cfg_rate),
@@ -727,6 +730,9 @@ module tdec #(
     .copy_rd      (copy_rd),
     .copy_row     (copy_row),
     .copy_hd      (copy_hd),
+    .ext_p0_en    (ext_p0_en),
+    .ext_p0_we    (ext_p0_we),
+    .ext_p0_addr  (ext_p0_addr),
     .ob_req       (ob_req),
     .ob_we        (ob_we),
     .ob_row       (ob_row),

@@ -19,6 +19,7 @@ module tdec_clkrst (
   output logic       core_rst_n,
   output logic       apb_rst_n,
   output logic       core_rst_pclk_n,
+  output logic       apb_rst_clk_n,
 
   output logic       front_clk,
   output logic       chbuf_clk,
@@ -50,6 +51,16 @@ module tdec_clkrst (
     .rst_in_n  (rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (core_rst_pclk_n)
+  );
+
+  // The APB reset reaches the core as a level for the register clear. Its
+  // source is the synchronized APB reset rather than the pin, which in
+  // functional mode stays low for more than a clk period after any pulse.
+  tdec_sync u_apb_rst_clk (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .d     (apb_rst_n),
+    .q     (apb_rst_clk_n)
   );
 
   // ---------------------------------------------------------------------------

@@ -4,7 +4,10 @@
 
 module tdec_iter (
   input  logic        clk,
+  // rst_n also qualifies the assertions, which sample it at the clock.
+  // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
+  // verilator lint_on SYNCASYNCNET
 
   input  logic        slot_full,
   input  logic [3:0]  slot_info,
@@ -176,6 +179,14 @@ module tdec_iter (
           state <= IDLE;
       endcase
     end
+
+  // first pass of each constituent, copy before half-iteration 1
+  always @(posedge clk) begin
+    if (rst_n && hi_start && half < 5'd2)
+      assert (hi_uniform) else $error("tdec_iter: half-iteration %0d loads boundary metrics from the store", half);
+    if (rst_n && hi_start && half == 5'd1)
+      assert (!copy_busy) else $error("tdec_iter: half-iteration 1 starts while the output copy runs");
+  end
 
   // ===========================================================================
   // Clock enables

@@ -23,6 +23,11 @@ module tdec_out (
   output logic [8:0]  copy_row,
   input  logic [15:0] copy_hd,
 
+  // extrinsic writes, checked against the copy
+  input  logic        ext_p0_en,
+  input  logic        ext_p0_we,
+  input  logic [8:0]  ext_p0_addr,
+
   // output buffer in u_bnd
   output logic        ob_req,
   output logic        ob_we,
@@ -238,6 +243,14 @@ module tdec_out (
   assign write_pending = ob_req && ob_we;
   assign copy_done     = copy_busy && read_row == 9'(ROWS) && !copy_rd && !hd_stage1 && !hd_stage2
                          && word_valid == 4'b0000 && !write_pending;
+
+  // Rows below read_row have been read, the one on copy_rd only in this
+  // cycle, so a write to it now would meet the read. A waiting copy has
+  // read nothing.
+  always @(posedge clk)
+    if (rst_n && ext_p0_en && ext_p0_we && (copy_waiting || copy_busy))
+      assert (!copy_waiting && ext_p0_addr < read_row && !(copy_rd && copy_row == ext_p0_addr))
+        else $error("tdec_out: extrinsic row %0d written before the output copy read it", ext_p0_addr);
 
   // ===========================================================================
   // Output buffer port

@@ -27,6 +27,7 @@ module tdec_regs (
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic        apb_rst_clk_n,
 
   output logic        cfg_enable,
   output logic [1:0]  cfg_map,
@@ -259,12 +260,23 @@ module tdec_regs (
   );
 
   // ---------------------------------------------------------------------------
+  // APB reset clear
+  // ---------------------------------------------------------------------------
+
+  // While the APB side is in reset, the register map is held at its reset
+  // values and a pending access is dropped. request_seen can stay high for a
+  // cycle of the clear, so nothing is captured during it.
+  logic apb_clear;
+
+  assign apb_clear = !apb_rst_clk_n;
+
+  // ---------------------------------------------------------------------------
   // Command capture
   // ---------------------------------------------------------------------------
 
   logic capture;
 
-  assign capture = serve_state == SERVE_IDLE && request_seen;
+  assign capture = serve_state == SERVE_IDLE && request_seen && !apb_clear;
 
   // Address and write flag reach the tone-map macro, so they take the
   // synchronous reset.
@@ -469,6 +481,10 @@ module tdec_regs (
       withdrawn      <= 1'b0;
       response_data  <= '0;
       response_error <= 1'b0;
+    end else if (apb_clear) begin
+      serve_state <= SERVE_IDLE;
+      ack         <= 1'b0;
+      withdrawn   <= 1'b0;
     end else begin
       case (serve_state)
         SERVE_IDLE: begin
@@ -524,16 +540,23 @@ module tdec_regs (
   // Tone-map access
   // ---------------------------------------------------------------------------
 
+  logic tm_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tm_req <= 1'b0;
+      tm_pending <= 1'b0;
+    end else if (apb_clear) begin
+      tm_pending <= 1'b0;
     end else if (tmap_start) begin
-      tm_req <= 1'b1;
+      tm_pending <= 1'b1;
     end else if (tm_ack) begin
-      tm_req <= 1'b0;
+      tm_pending <= 1'b0;
     end
   end
 
+  // The request is masked during the clear as well, so the last grant comes
+  // before the clear and its write reaches the macro in the first cycle of it.
+  assign tm_req   = tm_pending && !apb_clear;
   assign tm_we    = cmd_write;
   assign tm_row   = tmap_row;
   assign tm_wdata = cmd_wdata;
@@ -544,6 +567,24 @@ module tdec_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      cfg_enable    <= 1'b0;
+      cfg_map       <= FRAME_MAP;
+      cfg_rate      <= FRAME_RATE;
+      cfg_robo      <= FRAME_ROBO;
+      cfg_fec_count <= FRAME_FEC;
+      cfg_cap       <= DECODE_CAP;
+      cfg_early     <= DECODE_EARLY;
+      staged_p0     <= PERM_P0;
+      staged_q0     <= PERM_Q0;
+      staged_q1     <= PERM_Q1;
+      staged_q2     <= PERM_Q2;
+      staged_q3     <= PERM_Q3;
+      cfg_p0        <= PERM_P0;
+      cfg_q0        <= PERM_Q0;
+      cfg_q1        <= PERM_Q1;
+      cfg_q2        <= PERM_Q2;
+      cfg_q3        <= PERM_Q3;
+    end else if (apb_clear) begin
       cfg_enable    <= 1'b0;
       cfg_map       <= FRAME_MAP;
       cfg_rate      <= FRAME_RATE;
@@ -610,6 +651,13 @@ module tdec_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count_blocks  <= '0;
+      last_status   <= '0;
+      count_drops   <= '0;
+      count_refused <= '0;
+      count_aborts  <= '0;
+      count_symbols <= '0;
+    end else if (apb_clear) begin
       count_blocks  <= '0;
       last_status   <= '0;
       count_drops   <= '0;

@@ -91,22 +91,6 @@ module tdec_siso #(
     return 4 * u + 2 * (s1 ^ b) + (s2 ^ b);
   endfunction
 
-  function automatic int prev_state(int state, int a, int b);
-    int s1;
-    int s2;
-    int s3;
-    int u;
-    u  = (state >> 2) & 1;
-    s1 = ((state >> 1) & 1) ^ b;
-    s2 = (state & 1) ^ b;
-    s3 = u ^ a ^ b ^ s1;
-    return 4 * s1 + 2 * s2 + s3;
-  endfunction
-
-  function automatic int parity(int state, int a, int b);
-    return a ^ b ^ ((state >> 2) & 1) ^ ((state >> 1) & 1);
-  endfunction
-
   // i-th state of the four whose parity on branch (a, b) is y
   function automatic int group_state(int a, int b, int y, int i);
     if ((a ^ b ^ y) == 0)
@@ -125,32 +109,6 @@ module tdec_siso #(
 
   function automatic metric_t larger(metric_t x, metric_t y);
     return not_below(x, y) ? x : y;
-  endfunction
-
-  function automatic metric_t widen(logic [8:0] value);
-    return {{2{value[8]}}, value};
-  endfunction
-
-  // Six comparisons in parallel, then a one-hot select.
-  function automatic metric_t max4(metric_t v0, metric_t v1, metric_t v2, metric_t v3);
-    logic    ge01;
-    logic    ge02;
-    logic    ge03;
-    logic    ge12;
-    logic    ge13;
-    logic    ge23;
-    metric_t result;
-    ge01   = not_below(v0, v1);
-    ge02   = not_below(v0, v2);
-    ge03   = not_below(v0, v3);
-    ge12   = not_below(v1, v2);
-    ge13   = not_below(v1, v3);
-    ge23   = not_below(v2, v3);
-    result = ({11{ge01 & ge02 & ge03}} & v0)
-           | ({11{!ge01 & ge12 & ge13}} & v1)
-           | ({11{!ge02 & !ge12 & ge23}} & v2)
-           | ({11{!ge03 & !ge13 & !ge23}} & v3);
-    return result;
   endfunction
 
   function automatic branches_t branch_metrics(logic [7:0] sa, logic [7:0] sb, logic [2:0] ly);
@@ -246,13 +204,13 @@ module tdec_siso #(
 
   assign alpha_start = uniform ? '0 : expand(fwd_fetch_row);
 
-  for (genvar t = 0; t < 8; t++) begin : g_alpha
-    assign alpha_max[t] = max4(
-      alpha[prev_state(t, 0, 0)] + widen(fwd_gamma[parity(prev_state(t, 0, 0), 0, 0)]),
-      alpha[prev_state(t, 0, 1)] + widen(fwd_gamma[2 + parity(prev_state(t, 0, 1), 0, 1)]),
-      alpha[prev_state(t, 1, 0)] + widen(fwd_gamma[4 + parity(prev_state(t, 1, 0), 1, 0)]),
-      alpha[prev_state(t, 1, 1)] + widen(fwd_gamma[6 + parity(prev_state(t, 1, 1), 1, 1)]));
-  end
+  tdec_acs #(
+    .BACKWARD (1'b0)
+  ) u_alpha_acs (
+    .metric (alpha),
+    .gamma  (fwd_gamma),
+    .update (alpha_max)
+  );
 
   always_ff @(posedge clk)
     if (alpha_load)
@@ -432,13 +390,13 @@ module tdec_siso #(
   // half-iteration, the others from the previous iteration or uniform.
   assign beta_start = (uniform && !read_tail) ? '0 : expand(bwd_fetch_row);
 
-  for (genvar s = 0; s < 8; s++) begin : g_beta
-    assign beta_max[s] = max4(
-      beta[next_state(s, 0, 0)] + widen(step_gamma[parity(s, 0, 0)]),
-      beta[next_state(s, 0, 1)] + widen(step_gamma[2 + parity(s, 0, 1)]),
-      beta[next_state(s, 1, 0)] + widen(step_gamma[4 + parity(s, 1, 0)]),
-      beta[next_state(s, 1, 1)] + widen(step_gamma[6 + parity(s, 1, 1)]));
-  end
+  tdec_acs #(
+    .BACKWARD (1'b1)
+  ) u_beta_acs (
+    .metric (beta),
+    .gamma  (step_gamma),
+    .update (beta_max)
+  );
 
   always_ff @(posedge clk)
     if (read_start)
@@ -654,6 +612,14 @@ module tdec_siso #(
       assert (!bwd_req) else $error("tdec_siso: window start request still pending");
     if (rst_n && fwd_busy && in_pos != 10'd0 && in_pos != 10'(SUB))
       assert (in_valid) else $error("tdec_siso: gap in the input stream");
+  end
+
+  // first pass of a constituent: only the last window loads from the store
+  always @(posedge clk) begin
+    if (rst_n && alpha_load && uniform)
+      assert (alpha_start == '0) else $error("tdec_siso: forward start metric taken from the boundary store in a uniform half-iteration");
+    if (rst_n && read_start && uniform && !read_tail)
+      assert (beta_start == '0) else $error("tdec_siso: start metric of window %0d taken from the boundary store in a uniform half-iteration", read_window);
   end
 
   // ===========================================================================

@@ -89,8 +89,14 @@ module tdec_sram #(
     end
 
     // same row written and read in one cycle
+    // The controls come out of a synchronous reset, so the check waits for
+    // two edges, until random start values have been replaced.
+    int unsigned check_edges = 0;
+
     always @(posedge clk) begin
-      if (p0_en && p0_we && p1_en && p0_addr == p1_addr) begin
+      if (check_edges < 2)
+        check_edges <= check_edges + 1;
+      else if (p0_en && p0_we && p1_en && p0_addr == p1_addr) begin
         assert ((p0_wmask & p1_need) == 4'b0000)
           else $error("%m: row %0d written and read with overlapping bytes (wmask %b, need %b)",
                       p0_addr, p0_wmask, p1_need);

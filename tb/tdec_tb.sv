@@ -238,6 +238,7 @@ module tdec_tb;
 
   // Counts LLRs per PHY block to know where FEC blocks end and which are
   // abandoned. A carrier with index 1155 or more is dropped with its marks.
+  // block_carrier holds the carrier with the last LLR of each FEC block.
   // The counters of counters.hex must fall inside the ranges found here,
   // which allow both readings where the interface leaves counting open
   // (before the first block mark, in a refused PHY block, in padding).
@@ -248,6 +249,7 @@ module tdec_tb;
   int phy_blocks      [0:MAX_PHY-1];
   int phy_first_block [0:MAX_PHY-1];
   bit phy_refused     [0:MAX_PHY-1];
+  int block_carrier   [0:MAX_BLOCKS-1];
 
   int phy_count      = 0;
   int maps_used      = 0;
@@ -357,6 +359,7 @@ module tdec_tb;
         llrs += frame[5:4] != 2'd0 ? (code != 0 ? 2 : 0) : code_bits(code);
         while (llrs >= per_block && full < fec) begin
           llrs -= per_block;
+          if (model_blocks + full < MAX_BLOCKS) block_carrier[model_blocks + full] = c;
           full++;
         end
         if (full == fec) phy_close[p] = c;
@@ -404,7 +407,6 @@ module tdec_tb;
   logic [31:0] apb_result       = '0;
   bit          apb_error        = 1'b0;
   bit          apb_aborted      = 1'b0;
-  bit          apb_started      = 1'b0;
   realtime     apb_end_time     = 0.0;
 
   task automatic apb_lock();
@@ -465,14 +467,12 @@ module tdec_tb;
     forever begin
       wait (request_valid && !request_done);
       apb_aborted = 1'b0;
-      apb_started = 1'b0;
       apb_error   = 1'b0;
       apb_result  = '0;
 
       // setup
       @(negedge pclk);
       if (presetn) begin
-        apb_started = 1'b1;
         apb_psel    = 1'b1;
         apb_penable = 1'b0;
         apb_pwrite  = request_write;
@@ -684,6 +684,11 @@ module tdec_tb;
   int          ready_count     = 0;
   bit          ready_low_phase = 1'b0;
 
+  // +stall=N holds dec_ready low until N cycles after the first word
+  int          stall_cycles    = 0;
+  int          stall_left      = 0;
+  bit          stall_armed     = 1'b0;
+
   bit          rx_take         = 1'b0;
   logic [31:0] rx_take_data    = '0;
   bit          rx_take_last    = 1'b0;
@@ -703,7 +708,29 @@ module tdec_tb;
   int          cut_blocks      = 0;
   realtime     block_end_time  [0:MAX_BLOCKS-1];
 
+  // The blocks behind the held one fill both slots. Block 2 cannot start while
+  // block 0 waits in the output buffer, so block 4 has no slot to fill.
+  function automatic void end_stall();
+    $display("output held for %0d cycles after the first word: %0d carriers taken, %0d blocks out",
+             stall_cycles, send_index, rx_block);
+    if (stall_cycles < 16 * HALFITER_HIGH)
+      fail($sformatf("stall of %0d cycles is shorter than two block decode times", stall_cycles));
+    if (expected_total < 4)
+      fail("stall: the case needs at least four blocks");
+    else if (send_index <= block_carrier[3])
+      fail($sformatf("stall: block 3 not filled behind block 0 (%0d carriers taken, %0d needed)",
+                     send_index, block_carrier[3] + 1));
+    if (expected_total > 4 && send_index > block_carrier[4])
+      fail("stall: block 4 filled while block 0 was held in the output buffer");
+  endfunction
+
   function automatic bit next_ready();
+    if (stall_armed) return 1'b0;
+    if (stall_left > 0) begin
+      stall_left--;
+      if (stall_left == 0) end_stall();
+      return 1'b0;
+    end
     case (ready_mode)
       1: return random_range(0, 3) != 0;
       2: begin
@@ -783,6 +810,10 @@ module tdec_tb;
     if (hold_check && rst_n && (!dec_valid || dec_data !== hold_data || dec_last !== hold_last))
       fail($sformatf("output word 0x%08h (last %0d) changed or withdrawn while dec_ready was low",
                      hold_data, hold_last));
+    if (stall_armed && dec_valid && rst_n) begin
+      stall_armed = 1'b0;
+      stall_left  = stall_cycles;
+    end
     dec_ready    = next_ready();
     rx_take      = dec_valid && dec_ready && rst_n;
     rx_take_data = dec_data;
@@ -823,6 +854,7 @@ module tdec_tb;
   bit          traffic_abort = 1'b0;
   bit          traffic_done  = 1'b0;
   bit          frames_run    = 1'b0;
+  bit          frame_writes  = 1'b1;
   bit          held_monitor  = 1'b0;
   bit          held_done     = 1'b0;
   int          hook_phy      = -1;
@@ -981,8 +1013,10 @@ module tdec_tb;
             traffic_write(ADDR_DECODE, decode_words[1 + k], "DECODE before its block");
           end
         end
-        traffic_write(ADDR_FRAME, frame_words[1 + p], "FRAME before its PHY block");
-        frame_reg = frame_words[1 + p];
+        if (frame_writes) begin
+          traffic_write(ADDR_FRAME, frame_words[1 + p], "FRAME before its PHY block");
+          frame_reg = frame_words[1 + p];
+        end
       end
       if (frames_run && p < 2) ctrl_test();
       if (p == hook_phy) begin
@@ -1128,13 +1162,31 @@ module tdec_tb;
     add_read(ADDR_SYMS, 32'h0, {what, ", SYMS"});
   endfunction
 
+  // Counts of an earlier case in the same run, and the SYMS range left by an
+  // APB reset that cleared the count while carriers were in flight
+  logic [31:0] counter_base [0:2] = '{32'h0, 32'h0, 32'h0};
+  bit          syms_range         = 1'b0;
+  int          syms_after_low     = 0;
+  int          syms_after_high    = 0;
+
+  function automatic logic [31:0] counter_sum(logic [31:0] a, logic [31:0] b);
+    return {a[31:16] + b[31:16], a[15:0] + b[15:0]};
+  endfunction
+
   task automatic check_counters();
+    logic [31:0] syms;
     add_read(ADDR_BLOCKS, 32'(rx_since_reset), "BLOCKS");
     add_read(ADDR_LAST, last_status, "LAST");
-    add_read(ADDR_DROPS, counter_words[0], "DROPS");
-    add_read(ADDR_ABORTS, counter_words[1], "ABORTS");
-    add_read(ADDR_SYMS, counter_words[2], "SYMS");
+    add_read(ADDR_DROPS, counter_sum(counter_base[0], counter_words[0]), "DROPS");
+    add_read(ADDR_ABORTS, counter_sum(counter_base[1], counter_words[1]), "ABORTS");
+    if (!syms_range) add_read(ADDR_SYMS, counter_sum(counter_base[2], counter_words[2]), "SYMS");
     run_script();
+    if (syms_range) begin
+      read_value(ADDR_SYMS, syms, "SYMS");
+      if (int'(syms) < syms_after_low || int'(syms) > syms_after_high)
+        fail($sformatf("SYMS reads %0d, expected %0d to %0d carriers with sym_last after presetn",
+                       syms, syms_after_low, syms_after_high));
+    end
   endtask
 
   // ============================================================================
@@ -1224,6 +1276,74 @@ module tdec_tb;
     foreach (read_only[i]) add_refusal(read_only[i], 32'hFFFF_FFFF, "write to a read-only register");
     add_read_refused(ADDR_PLOAD, "read of PLOAD");
     run_script();
+  endtask
+
+  // ============================================================================
+  // Permutation staging
+  // ============================================================================
+
+  // From an active permutation with P0 = 1 mod 4 and every Q = 0 mod 4, two
+  // Q registers are restaged one at a time, and each step alone is no valid
+  // permutation. A block decoded before PLOAD must use the old one.
+  task automatic staging_test();
+    logic [31:0] staged [0:4];
+    int          changed [$];
+    logic [11:0] first_address;
+    logic [11:0] second_address;
+
+    read_value(ADDR_DROPS, counter_base[0], "DROPS before staging");
+    read_value(ADDR_ABORTS, counter_base[1], "ABORTS before staging");
+    read_value(ADDR_SYMS, counter_base[2], "SYMS before staging");
+    send_index = 0;
+    send_limit = 0;
+    load_case("staging", 1'b0);
+    staged[4] = SENTINEL;
+    $readmemh("tests/cases/staging/staged.hex", staged);
+    if (staged[4] === SENTINEL) begin
+      fail("tests/cases/staging/staged.hex missing or short");
+      return;
+    end
+    for (int r = 0; r < 4; r++)
+      if (staged[1 + r] !== config_words[3 + r]) changed.push_back(r);
+    if (staged[0] !== config_words[2] || changed.size() != 2 || config_words[2][1:0] != 2'd1 ||
+        phy_count != 3 || expected_total != 3) begin
+      fail("staging: case must hold three PHY blocks and restage two Q registers under P0 = 1 mod 4");
+      return;
+    end
+    for (int p = 1; p < phy_count; p++)
+      if (frame_words[1 + p] !== frame_words[1]) fail("staging: PHY blocks must share one FRAME");
+    first_address  = ADDR_Q0 + 12'(4 * changed[0]);
+    second_address = ADDR_Q0 + 12'(4 * changed[1]);
+    program_tone_map();
+    program_registers();
+    rx_block = 0;
+    rx_word  = 0;
+
+    // first Q alone
+    add_write(first_address, staged[1 + changed[0]], "first Q restaged");
+    add_read(first_address, staged[1 + changed[0]], "first Q restaged");
+    add_refused(ADDR_PLOAD, random_word(), "PLOAD with one Q restaged");
+    run_script();
+    send_until(phy_start[1]);
+    wait_blocks(1);
+
+    // both restaged, not yet loaded
+    add_write(second_address, staged[1 + changed[1]], "second Q restaged");
+    add_read(second_address, staged[1 + changed[1]], "second Q restaged");
+    run_script();
+    send_until(phy_start[2]);
+    wait_blocks(2);
+
+    // load
+    add_write(ADDR_PLOAD, random_word(), "PLOAD of the restaged permutation");
+    add_read(ADDR_P0, staged[0], "P0 after PLOAD");
+    for (int q = 0; q < 4; q++) add_read(ADDR_Q0 + 12'(4 * q), staged[1 + q], "Q after PLOAD");
+    run_script();
+    send_until(carrier_total);
+    wait_blocks(3);
+    repeat (200) @(negedge clk);
+    if (dec_valid) fail("dec_valid high after the last expected block");
+    check_counters();
   endtask
 
   // ============================================================================
@@ -1342,30 +1462,132 @@ module tdec_tb;
     run_script();
   endtask
 
+  // Map 2, cap 6 and another permutation written before a core reset pulse.
+  // The next frame after CTRL is enabled again decodes with the reset values.
+  task automatic core_defaults_test();
+    send_index = 0;
+    send_limit = 0;
+    load_case("defaults", 1'b0);
+    maps_used = 7;
+    program_tone_map();
+    add_write(ADDR_FRAME, 32'h0000_0202, "FRAME map 2 before a core reset");
+    add_write(ADDR_DECODE, 32'h0000_0006, "DECODE cap 6 before a core reset");
+    add_stage(19, 1, 1065, 33, 1081);
+    add_write(ADDR_PLOAD, random_word(), "PLOAD before a core reset");
+    add_read(ADDR_FRAME, 32'h0000_0202, "FRAME before a core reset");
+    add_read(ADDR_DECODE, 32'h0000_0006, "DECODE before a core reset");
+    run_script();
+
+    // pulse
+    @(negedge clk);
+    #2.0;
+    rst_n      = 1'b0;
+    input_open = 1'b0;
+    repeat (4) @(negedge clk);
+    @(negedge pclk);
+    #3.0;
+    rst_n = 1'b1;
+    add_read(ADDR_FRAME, 32'h104, "FRAME in the first cycle after rst_n rose");
+    run_script();
+    add_reset_values("after a core reset with settings changed");
+    run_script();
+
+    // next frame on the reset values
+    enable_input();
+    frame_writes = 1'b0;
+    start_traffic();
+    while (!traffic_done) @(negedge clk);
+    wait_blocks(expected_total);
+    repeat (200) @(negedge clk);
+    if (dec_valid) fail("dec_valid high after the last expected block");
+    check_counters();
+    frame_writes = 1'b1;
+  endtask
+
   // ============================================================================
   // APB reset alone
   // ============================================================================
 
-  // presetn at several points of a write to a staged register, with traffic
+  // presetn while block 0 decodes and block 1 fills, with map 2, cap 6 and
+  // another permutation active. The blocks keep the settings they took, the
+  // registers return to their reset values, and the input stays shut until
+  // CTRL is written. The next PHY block and block 1 run on the reset values.
   task automatic apb_reset_test();
-    logic [31:0] old_value;
-    logic [31:0] new_value;
-    logic [31:0] value;
-    logic [11:0] address;
-    bit          ended_ok;
-    bit          never_began;
+    int      early_index;
+    int      held_index;
+    realtime fall_time;
 
-    while (send_index < 50) @(negedge clk);
+    while (send_index <= block_carrier[0]) @(negedge clk);
+    repeat (200) @(negedge clk);
+    early_index = send_index;
+    repeat (HOLD_CYCLES) @(negedge clk);
+    if (rx_block != 0 || rx_word != 0 || send_index > block_carrier[1])
+      fail("apb_reset: presetn must come while block 0 decodes and block 1 fills");
+
+    // presetn during a DECODE write
+    apb_lock();
+    fork
+      apb_request(1'b1, ADDR_DECODE, 32'h0000_000F, CHECK_NONE, '0, "DECODE write cut by presetn");
+      begin
+        repeat (3) @(negedge pclk);
+        #3.3;
+        presetn     = 1'b0;
+        apb_psel    = 1'b0;
+        apb_penable = 1'b0;
+        fall_time   = $realtime;
+        repeat (3) @(posedge clk);
+        #1.0;
+        input_open = 1'b0;
+        held_index = send_index;
+      end
+    join
+    repeat (4) @(negedge pclk);
+
+    // access in the first cycle after presetn rose
+    #1.3;
+    presetn = 1'b1;
+    apb_request(1'b0, ADDR_FRAME, '0, CHECK_VALUE, 32'h104, "FRAME in the first cycle after presetn rose");
+    apb_unlock();
+    add_reset_values("after presetn in mid-traffic");
+    run_script();
+
+    // input shut until CTRL is written
+    repeat (HOLD_CYCLES) @(negedge clk);
+    if (send_index != held_index)
+      fail($sformatf("%0d carriers taken after presetn fell, before CTRL was written", send_index - held_index));
+    $display("presetn at %0.0f ns, carrier %0d; input enabled again at %0.0f ns",
+             fall_time, held_index, $realtime);
+    syms_after_low  = 0;
+    syms_after_high = 0;
+    for (int c = early_index; c < carrier_total; c++) begin
+      if (carrier_words[1 + c][44] && carrier_words[1 + c][42:32] < 11'(CARRIERS)) begin
+        syms_after_high++;
+        if (c >= held_index) syms_after_low++;
+      end
+    end
+    syms_range = 1'b1;
+    enable_input();
+  endtask
+
+  // presetn at several points of a write to a staged register, with the input
+  // enabled and another value in the register beforehand
+  task automatic apb_reset_write_test();
+    logic [31:0] reset_value;
+    logic [31:0] new_value;
+    logic [11:0] address;
 
     for (int phase = 0; phase < 8; phase++) begin
-      address = phase % 2 == 0 ? ADDR_P0 : ADDR_Q0 + 12'h8;
-      apb_lock();
-      apb_request(1'b0, address, '0, CHECK_OK, '0, "read before presetn");
-      old_value = apb_result;
-      new_value = phase % 2 == 1 ? 32'(100 + phase) : phase == 0 ? 32'd19 : phase == 2 ? 32'd87 : phase == 4 ? 32'd101 : 32'd7;
-      if (new_value == old_value) new_value = 32'd97;
+      address     = phase % 2 == 0 ? ADDR_P0 : ADDR_Q0 + 12'h8;
+      reset_value = phase % 2 == 0 ? 32'd53 : 32'd9;
+      new_value   = phase % 2 == 1 ? 32'(100 + phase) : phase == 0 ? 32'd19 : phase == 2 ? 32'd87 : 32'd101;
+      input_open  = 1'b1;
+      add_write(ADDR_CTRL, 32'h1, "CTRL before presetn");
+      add_write(ADDR_DECODE, 32'h0000_0003, "DECODE before presetn");
+      add_write(address, new_value + 32'd2, "register before presetn");
+      run_script();
 
       // write cut by presetn
+      apb_lock();
       fork
         apb_request(1'b1, address, new_value, CHECK_NONE, '0, "write cut by presetn");
         begin
@@ -1376,35 +1598,24 @@ module tdec_tb;
           apb_penable = 1'b0;
           #1.0;
           if (apb_pready || apb_pslverr) fail("apb_pready or apb_pslverr high 1 ns after presetn fell");
+          repeat (3) @(posedge clk);
+          #1.0;
+          input_open = 1'b0;
         end
       join
-      ended_ok    = !apb_aborted && !apb_error;
-      never_began = !apb_started;
       repeat (2 + phase) @(negedge pclk);
 
       // release just after a falling or just before a rising edge, then access at once
       if (phase % 2 == 0) #1.3;
       else #9.5;
       presetn = 1'b1;
-      apb_request(1'b0, address, '0, CHECK_OK, '0, "read in the first cycle after presetn rose");
-      value = apb_result;
+      apb_request(1'b0, address, '0, CHECK_VALUE, reset_value, "read in the first cycle after presetn rose");
       apb_unlock();
-      if (ended_ok && value !== new_value)
-        fail($sformatf("write completed before presetn but register holds 0x%08h, expected 0x%08h",
-                       value, new_value));
-      else if (never_began && value !== old_value)
-        fail($sformatf("write that never began took effect: 0x%08h, expected 0x%08h", value, old_value));
-      else if (value !== old_value && value !== new_value)
-        fail($sformatf("register after presetn cut a write: 0x%08h, expected 0x%08h or 0x%08h",
-                       value, old_value, new_value));
 
-      // configuration kept, no late write
       add_read(ADDR_ID, ID_VALUE, "ID after presetn");
-      add_read(ADDR_CTRL, 32'h1, "CTRL after presetn");
-      add_read(ADDR_DECODE, config_words[1] & DECODE_MASK, "DECODE after presetn");
-      add_read(address, value, "register read again after presetn");
-      add_write(address, old_value, "register restore after presetn");
-      add_read(address, old_value, "register restore after presetn");
+      add_read(ADDR_CTRL, 32'h0, "CTRL after presetn");
+      add_read(ADDR_DECODE, 32'h14, "DECODE after presetn");
+      add_read(address, reset_value, "register read again after presetn");
       run_script();
       repeat (random_range(20, 200)) @(negedge clk);
     end
@@ -1570,6 +1781,7 @@ module tdec_tb;
     random_state = 32'(seed) * 32'h9E37_79B9 ^ 32'h2545_F491;
     if (random_state == 0) random_state = 32'h2545_F491;
     with_decode = test_name == "early_cap";
+    if ($value$plusargs("stall=%d", stall_cycles)) stall_armed = stall_cycles > 0;
     $display("test %s, case %s, seed %0d, clk %0.3f ns", test_name, case_name, seed, period_ns);
 
     // run settings
@@ -1587,7 +1799,11 @@ module tdec_tb;
         ready_mode   = 2;
         held_monitor = 1'b1;
       end
-      "core_reset", "apb_reset": ready_mode = 1;
+      "core_reset": ready_mode = 1;
+      "apb_reset": begin
+        ready_mode   = 1;
+        frame_writes = 1'b0;
+      end
       default: begin
         fail({"unknown test ", test_name});
         $finish;
@@ -1642,7 +1858,12 @@ module tdec_tb;
     check_counters();
 
     // run results
-    if (test_name == "core_reset") scan_mode_test();
+    if (test_name == "perm3") staging_test();
+    if (test_name == "apb_reset") apb_reset_write_test();
+    if (test_name == "core_reset") begin
+      core_defaults_test();
+      scan_mode_test();
+    end
     if (test_name == "robo") single_carrier_test();
     if (frames_run) frames_final_check();
     if (test_name == "backpressure" && !held_done) fail("backpressure: no frame was held by backpressure");

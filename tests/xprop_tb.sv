@@ -1,13 +1,17 @@
 // ------------------------------------------------------------------------------
-// xprop_tb.sv    Four-state check of outputs after reset
+// xprop_tb.sv    Four-state run of the first block after reset
 // ------------------------------------------------------------------------------
 
 `timescale 1ns/1ps
 
 module xprop_tb;
 
-  localparam string CASE_DIR = "tests/cases/early";
-  localparam int    MAX_CARRIERS = 8192;
+  // Block 0 of this case decodes at a cap of one iteration, so only the first
+  // half-iteration of each constituent runs, over SRAMs unknown since power-up.
+  localparam string       CASE_DIR     = "tests/cases/early_cap";
+  localparam int          MAX_CARRIERS = 16384;
+  localparam int          DATA_WORDS   = 130;
+  localparam logic [31:0] STATUS_MASK  = 32'hFC00_00FF;
 
   logic        clk = 1'b0;
   logic        pclk = 1'b0;
@@ -34,6 +38,7 @@ module xprop_tb;
   logic [31:0] config_words [0:6];
   logic [31:0] tone_words [0:434];
   logic [47:0] carrier_words [0:MAX_CARRIERS];
+  logic [31:0] expected_words [0:DATA_WORDS+1];
 
   int unsigned errors = 0;
   int unsigned words = 0;
@@ -105,8 +110,22 @@ module xprop_tb;
     end
   end
 
+  // Words of block 0 against the model, X included
   always @(posedge clk) begin
-    if (checking && dec_valid === 1'b1 && dec_ready) begin
+    if (checking && dec_valid === 1'b1 && dec_ready && !block_seen) begin
+      if (words < DATA_WORDS && dec_data !== expected_words[1 + words]) begin
+        errors++;
+        $display("XPROP FAIL at %0t ns: word %0d is %h, expected %h", $time, words, dec_data, expected_words[1 + words]);
+      end
+      if (words == DATA_WORDS && (dec_data & STATUS_MASK) !== (expected_words[1 + DATA_WORDS] & STATUS_MASK)) begin
+        errors++;
+        $display("XPROP FAIL at %0t ns: status %h, expected %h in bits 31:26 and 7:0", $time, dec_data,
+                 expected_words[1 + DATA_WORDS]);
+      end
+      if (dec_last !== (words == DATA_WORDS)) begin
+        errors++;
+        $display("XPROP FAIL at %0t ns: dec_last %b on word %0d", $time, dec_last, words);
+      end
       words++;
       if (dec_last === 1'b1) begin
         block_seen = 1'b1;
@@ -150,9 +169,14 @@ module xprop_tb;
     $readmemh({CASE_DIR, "/config.hex"}, config_words);
     $readmemh({CASE_DIR, "/tonemap.hex"}, tone_words);
     $readmemh({CASE_DIR, "/carriers.hex"}, carrier_words);
+    $readmemh({CASE_DIR, "/expected.hex"}, expected_words);
     carriers = int'(carrier_words[0]);
-    if (carriers <= 0 || carriers > MAX_CARRIERS) begin
-      $display("XPROP FAIL: no carriers read from %s", CASE_DIR);
+    if (carriers <= 0 || carriers > MAX_CARRIERS || (^expected_words[1 + DATA_WORDS]) === 1'bx) begin
+      $display("XPROP FAIL: no carriers or expected words read from %s", CASE_DIR);
+      $finish;
+    end
+    if (config_words[1][4:0] !== 5'h01) begin
+      $display("XPROP FAIL: block 0 of %s does not decode at a cap of 1 without early stop", CASE_DIR);
       $finish;
     end
 
