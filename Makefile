@@ -8,7 +8,8 @@ THREADS ?= 4
 CONFIG  := signoff/tdec.toml
 
 .PHONY: all cases model-check own-tests function early check-floorplan loop-margin \
-        ci ci-function ci-layout
+        ci ci-function ci-layout power-activity gated-flops banned-cells utilization \
+        idle-power figures
 
 all: ci
 
@@ -34,6 +35,32 @@ own-tests: model-check
 
 loop-margin: place
 	openroad -exit -no_splash -threads $(THREADS) scripts/loop_margin.tcl
+
+# ------------------------------------------------------------------------------
+# Own figures
+# ------------------------------------------------------------------------------
+
+# Each figure reads FIGURE_ODB, the placed database unless named otherwise.
+FIGURE_ODB ?= $(PLACED_ODB)
+FIGURES     = env FIGURE_ODB=$(FIGURE_ODB) openroad -exit -no_splash -threads $(THREADS)
+
+power-activity:
+	tests/power_activity.sh
+
+gated-flops:
+	$(FIGURES) scripts/gated_flops.tcl
+
+banned-cells:
+	$(FIGURES) scripts/banned_cells.tcl
+
+utilization:
+	$(FIGURES) scripts/utilization.tcl
+
+idle-power: power-activity
+	$(FIGURES) scripts/idle_power.tcl
+
+figures: place
+	$(MAKE) -k gated-flops banned-cells utilization idle-power
 
 # ------------------------------------------------------------------------------
 # Sign-off command
