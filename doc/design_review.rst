@@ -11,6 +11,9 @@ its severity, the fix now in the specification, and the test or run that
 covers it. Bench runs are named by their plusargs (``+test=NAME``), own tests
 by their script, and flow results by their stage.
 
+Findings R35 to R38 came from a second reading of the plan, later than the
+first, and each was run on the design as it then stood.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 30 8 30 27
@@ -186,7 +189,7 @@ by their script, and flow results by their stage.
      - a clock gate that follows one user of a shared macro port
      - minor
      - gate enable is the union of its users
-     - ``+test=early`` (early stop followed by the copy)
+     - ``+test=early`` (early stop followed by the copy), ``+test=early_cap``
    * - R31
      - out-of-range register values
      - minor
@@ -207,6 +210,42 @@ by their script, and flow results by their stage.
      - minor
      - range -3 to +3, mini-ROBO refused with a count
      - ``+test=robo``
+   * - R35
+     - half-iteration 1 is the first pass over constituent 2, yet the plan
+       loads its window and sub-block metrics from the previous block, or
+       from unwritten memory after power-up, and at a cap of 1 these
+       decisions are the output
+     - serious
+     - uniform metrics in half-iterations 0 and 1 of every block, except the
+       last window's, which comes from the next worker in the same pass
+     - ``+test=early_cap`` from random memory and state, four-state run of
+       ``tests/xprop_reset.sh`` from unknown memory, assertions in
+       ``tdec_siso`` and ``tdec_iter``
+   * - R36
+     - a finished block waits for a stalled output buffer while the next
+       block starts, and its first half-iteration overwrites the hard
+       decisions that the copy has not yet read
+     - serious
+     - a block starts only once the previous block's copy has started, and
+       half-iteration 1 only once the copy is done
+     - ``+test=early +stall=15000``, ``+test=backpressure +stall=15000``,
+       assertion in ``tdec_out``
+   * - R37
+     - after a reset of one domain the core and the APB side can hold
+       different settings, and a block mark right after ``presetn`` rises
+       comes before any crossing
+     - moderate
+     - the registers exist only in the core; an APB reset returns them to
+       their reset values there while blocks already started keep theirs
+     - ``+test=core_reset``, ``+test=apb_reset``
+   * - R38
+     - P0 and Q span several registers, so a valid permutation cannot be
+       reached by single writes that are each checked, and a block can start
+       between them
+     - moderate
+     - staged P0 and Q registers written without the check, PLOAD checks the
+       set and makes it active at once
+     - ``+test=perm3`` (staging phase)
 
 Open risk: the turbo permutation, puncture patterns and channel interleaver of
 IEEE 1901 were not found in the material available, so the block uses its own
