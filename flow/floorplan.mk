@@ -17,6 +17,7 @@ export CHANNEL_WIDTH_PLAN      = 70
 export CHANNEL_WIDTH_MIN       = 60
 export EAST_CHANNEL_WIDTH      = 60
 export EDGE_MARGIN             = 15
+export CHANNEL_OPEN_DEPTH      = 120
 export MACRO_HALO              = 2.76
 
 export MIN_ROUTING_LAYER     = met1

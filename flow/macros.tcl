@@ -87,19 +87,39 @@ set channel_x0 [lmap x $column_x {expr {$x + $macro_width}}]
 set channel_x1 [concat [lrange $column_x 1 end] $core_x1]
 
 # ------------------------------------------------------------------------------
-# Channel mouths
+# Channel and margin keep-outs
 # ------------------------------------------------------------------------------
 
-# The placer fills the channels up to the spine, and routing then overflows
-# where the channels open. Soft blockages keep both ends of every channel
-# lighter, and repair buffers may still go there.
+# The macros block met1 to met4, so a channel's vertical tracks are the only
+# way from the macro rows to the spine, and the macros' own data nets need
+# most of them. Logic placed along a channel overflowed them (run 6). Soft
+# blockages keep the global placer out of every channel and margin, except
+# for a strip of CHANNEL_OPEN_DEPTH beside the spine, beyond the mouth.
+# Repair and clock buffers may still go there.
+set open_depth $::env(CHANNEL_OPEN_DEPTH)
+
+proc soft_blockage {block dbu x0 y0 x1 y1} {
+    if {$x1 <= $x0 || $y1 <= $y0} return
+    set blockage [odb::dbBlockage_create $block \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+    $blockage setSoft
+}
+
 foreach x0 $channel_x0 x1 $channel_x1 {
-    foreach y0 [list $south_y [expr {$south_top - $mouth_depth}] $north_y [expr {$north_top - $mouth_depth}]] {
-        set blockage [odb::dbBlockage_create $block \
-            [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-            [expr {round($x1 * $dbu)}] [expr {round(($y0 + $mouth_depth) * $dbu)}]]
-        $blockage setSoft
-    }
+    soft_blockage $block $dbu $x0 $core_y0 $x1 [expr {$south_top - $mouth_depth - $open_depth}]
+    soft_blockage $block $dbu $x0 [expr {$south_top - $mouth_depth}] $x1 $south_top
+    soft_blockage $block $dbu $x0 $north_y $x1 [expr {$north_y + $mouth_depth}]
+    soft_blockage $block $dbu $x0 [expr {$north_y + $mouth_depth + $open_depth}] $x1 $core_y1
+}
+
+set west_x [lindex $column_x 0]
+soft_blockage $block $dbu $core_x0 $core_y0 $west_x $south_top
+soft_blockage $block $dbu $core_x0 $north_y $west_x $core_y1
+foreach x0 $column_x {
+    set x1 [expr {$x0 + $macro_width}]
+    soft_blockage $block $dbu $x0 $core_y0 $x1 $south_y
+    soft_blockage $block $dbu $x0 $north_top $x1 $core_y1
 }
 
 source [file join [file dirname [info script]] pins.tcl]

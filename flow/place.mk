@@ -2,7 +2,7 @@
 # place.mk        Placement settings of tdec
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY          = 0.56
+export PLACE_DENSITY          = 0.70
 export GPL_TIMING_DRIVEN      = 1
 export BUFFER_PORTS_ARGS      = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place.tcl

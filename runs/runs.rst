@@ -19,4 +19,7 @@ Run    Commit      Stage reached   WNS      TNS    Hold    Overflow  DRC  Area  
 3      768bbba     global place    -0.475   -0.859 0.098   -         -    -        ``01_trial_netlist.rst``
 4      c766421     detail place    0.000    0.000  -       -         -    -        ``01_trial_netlist.rst``
 5      c766421     global route    -7.804   -      -       175163    -    -        ``03_trial_route.rst``
+6      17c478d     global route 5  0.000    0.000  0.104   79944     -    927338   ``04_channel_keepouts.rst``
+7      17c478d     global route 5  0.000    0.000  0.129   47586     -    913040   ``04_channel_keepouts.rst``
+8      17c478d     global route 5  0.000    0.000  0.117   45982     -    913535   ``04_channel_keepouts.rst``
 =====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================
