@@ -9,7 +9,7 @@ CONFIG  := signoff/tdec.toml
 
 .PHONY: all cases model-check own-tests function early check-floorplan loop-margin \
         ci ci-function ci-layout power-activity gated-flops banned-cells utilization \
-        idle-power figures
+        idle-power figures signoff check-floorplan-final loop-margin-route scan-shift
 
 all: ci
 
@@ -74,6 +74,29 @@ early: place
 
 check-floorplan: place
 	openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# The whole sign-off rebuilds the design to GDS, runs every check of the
+# command, then the own scripts on the final database. A failing step does
+# not stop the others, and the target fails if any of them failed.
+FINAL_ODB  = $(FLOW_RESULTS)/6_final.odb
+FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
+SIGNOFF_OWN = own-tests scan-shift check-floorplan-final gated-flops banned-cells \
+              utilization idle-power loop-margin-route
+
+signoff: finish
+	rc=0; \
+	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/tdec-base || rc=1; \
+	$(MAKE) -k $(SIGNOFF_OWN) FIGURE_ODB=$(abspath $(FINAL_ODB)) || rc=1; \
+	exit $$rc
+
+check-floorplan-final:
+	env CHECK_ODB=$(FINAL_ODB) CHECK_SCAN_STITCHED=1 openroad -exit -no_splash scripts/check_floorplan.tcl
+
+loop-margin-route:
+	env LOOP_ODB=$(FINAL_ODB) LOOP_STAGE=route openroad -exit -no_splash -threads $(THREADS) scripts/loop_margin.tcl
+
+scan-shift:
+	tests/scan_shift.sh
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -35,7 +35,8 @@ PLACE_INPUTS     = $(FLOW_COMMON) flow/place.mk flow/global_place.tcl \
                    flow/place_report.tcl
 DETAIL_INPUTS    = $(FLOW_COMMON) flow/place.mk flow/padding.tcl
 CTS_INPUTS       = $(FLOW_COMMON) flow/cts.mk flow/cts.tcl flow/padding.tcl
-GRT_INPUTS       = $(FLOW_COMMON) flow/route.mk flow/global_route.tcl flow/padding.tcl
+GRT_INPUTS       = $(FLOW_COMMON) flow/route.mk flow/global_route.tcl flow/padding.tcl \
+                   flow/antenna.tcl
 ROUTE_INPUTS     = $(FLOW_COMMON) flow/route.mk
 FINISH_INPUTS    = $(FLOW_COMMON) flow/route.mk
 

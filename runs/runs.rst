@@ -9,7 +9,9 @@ Each row is one run of the flow on the full design, at the slow corner (ss,
 1.60 V, 100 C) with ideal clocks unless the record says otherwise. Slack is in
 ns on ``clk``, areas are standard-cell areas in um2 (run 1 before the
 placer's buffers, run 2 with them), and a dash marks a figure
-that the stage does not give.
+that the stage does not give. An asterisk marks a run whose RTL lay between
+that commit and the next, and "global route 5" a short global route of five
+extra iterations.
 
 =====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================
 Run    Commit      Stage reached   WNS      TNS    Hold    Overflow  DRC  Area     Record
@@ -19,7 +21,7 @@ Run    Commit      Stage reached   WNS      TNS    Hold    Overflow  DRC  Area  
 3      768bbba     global place    -0.475   -0.859 0.098   -         -    -        ``01_trial_netlist.rst``
 4      c766421     detail place    0.000    0.000  -       -         -    -        ``01_trial_netlist.rst``
 5      c766421     global route    -7.804   -      -       175163    -    -        ``03_trial_route.rst``
-6      17c478d     global route 5  0.000    0.000  0.104   79944     -    927338   ``04_channel_keepouts.rst``
-7      17c478d     global route 5  0.000    0.000  0.129   47586     -    913040   ``04_channel_keepouts.rst``
-8      17c478d     global route 5  0.000    0.000  0.117   45982     -    913535   ``04_channel_keepouts.rst``
+6      17c478d*    global route 5  0.000    0.000  0.104   79944     -    927338   ``04_channel_keepouts.rst``
+7      17c478d*    global route 5  0.000    0.000  0.129   47586     -    913040   ``04_channel_keepouts.rst``
+8      cd823ec     global route 5  0.000    0.000  0.117   45982     -    913535   ``04_channel_keepouts.rst``
 =====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================
