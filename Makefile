@@ -73,7 +73,7 @@ early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
 
 check-floorplan: place
-	openroad -exit -no_splash scripts/check_floorplan.tcl
+	env CHECK_SCAN_STITCHED=1 openroad -exit -no_splash scripts/check_floorplan.tcl
 
 # The whole sign-off rebuilds the design to GDS, runs every check of the
 # command, then the own scripts on the final database. A failing step does
@@ -96,7 +96,7 @@ loop-margin-route:
 	env LOOP_ODB=$(FINAL_ODB) LOOP_STAGE=route openroad -exit -no_splash -threads $(THREADS) scripts/loop_margin.tcl
 
 scan-shift:
-	tests/scan_shift.sh
+	tests/scan_shift.sh $(FINAL_ODB)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

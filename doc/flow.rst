@@ -250,15 +250,148 @@ met5 straps is laid over each pair of ring segments, found from the macros'
 pins, and the regular pairs every 27.2 um keep 3.2 um clear of them. Vias join
 met1 to met4, met4 to met5 and the SRAM rings to met5.
 
-6 Scan and clock gates
-======================
+6 Scan
+======
+
+Every flop of the block is a scan flop on one of eight chains, which run from
+``scan_in[k]`` to ``scan_out[k]`` at the south mouth of channel c3/c4. The
+chains are stitched by location after global placement, so that the shift
+wiring follows the placed cells.
+
+6.1 Insertion
+-------------
 
 Yosys ``clockgate`` puts a ``sky130_fd_sc_hd__sdlclkp_4`` in front of every
 group of four or more flops that share an enable, with its test enable tied
-low until the chains are stitched. ``scan_replace`` then turns every flop into
-its scan flop after the outline is made. The floorplan check reports the
-number of tied test enables, and fails on any once ``CHECK_SCAN_STITCHED=1``
-is set.
+low by a ``conb_1``. After the outline is made, ``flow/scan_replace.tcl``
+turns every flop into its scan flop (``sdfxtp``, ``sdfrbp``, ``sdfstp``) and
+leaves ``SCD`` and ``SCE`` open. The RTL ties ``scan_out`` low.
+
+6.2 Stitching
+-------------
+
+``flow/scan_stitch.tcl`` is sourced in the hook after global placement, ahead
+of the placed timing report. It works in these steps:
+
+1. Every standard cell with a clock pin must be a scan flop clocked on the
+   rising edge or an ``sdlclkp`` gate. The clock of each flop is traced
+   through buffers and clock gates to its port, which names its domain.
+2. Each flop takes its position on a Hilbert curve over the die, of 1024
+   cells a side (2.4 um).
+3. The flops are cut in curve order into eight chains whose lengths differ
+   by one flop at most. The ``pclk`` flops follow the curve on their own and
+   stay together as one block at the start or the end of a chain, wherever
+   it joins with the shortest wire, so only one chain changes domain.
+4. A chain must not end on the first stage of a synchronizer. These are
+   found by instance name (``*_sync/stage1*`` for ``tdec_sync`` and
+   ``u_clkrst/u_*rst*/stage1*`` for ``tdec_rstsync``), and the nearest other
+   flop of the same domain is then moved to the end of the chain.
+5. A lockup latch (``sky130_fd_sc_hd__dlxtn_1``) is inserted at every domain
+   change, enabled by the clock net of the launching flop.
+6. Each chain ends in a ``sky130_fd_sc_hd__and2_1`` with ``scan_mode``, which
+   replaces the tie on ``scan_out``. The gate takes ``scan_mode`` ahead of
+   the port buffer, to keep its load off the reset bypass.
+7. ``scan_en`` reaches every flop and every clock gate from synthesis through
+   a buffer tree grouped along the curve, with a ``buf_4`` for 24 pins and a
+   ``buf_8`` for 8 buffers above them. The unit clock gates keep their RTL
+   connection. Tie cells left without a load are removed.
+
+A latch is placed beside its launching flop, a tree buffer at the centre of
+its loads and an output gate at its pin, and detailed placement legalizes
+them. The repair after placement sizes the tree and buffers the long wires to
+the scan ports. The script stops with an error (``FLW-0070`` to
+``FLW-0088``) on a sequential cell without a scan input, on a clock that
+cannot be traced to a port, on a scan pin already connected, and on a chain
+that could only end on a synchronizer.
+
+The latch is transparent while its clock is low, so the capturing flop may be
+clocked up to half a period after the launching one. A chain therefore shifts
+in as many cycles as it has flops, whatever its latches.
+
+6.3 Chain description
+---------------------
+
+The script writes ``scan_chains.txt`` into the flow's reports, with one line
+for each element in shift order from ``scan_in``. The table lists its columns.
+
+==========  ===================================================================
+Column      Content
+==========  ===================================================================
+chain       0 to 7
+position    0 at ``scan_in``, latches included
+instance    instance name in the database, latches named ``scan_lockup_N``
+domain      clock port of the flop, or of the enable of the latch
+==========  ===================================================================
+
+6.4 Checks
+----------
+
+The floorplan check (section 7) holds the placed database to the scan rules
+once ``CHECK_SCAN_STITCHED=1`` is set, and only warns before. It traces each
+chain back from its ``scan_out`` and fails unless all of these hold:
+
+- no clock gate has its test enable on a tie cell, and every scan flop has
+  ``SCE`` on ``scan_en``,
+- the scan ports lie on the south edge,
+- eight chains run from ``scan_in[k]`` through flops, latches and buffers to
+  an AND gate with ``scan_mode`` at ``scan_out[k]``,
+- every scan flop is on exactly one chain, and the chain lengths differ by one
+  flop at most,
+- a lockup latch clocked by the launching domain sits at every domain change,
+  and no chain ends on a synchronizer's first stage.
+
+``tests/scan_shift.sh`` shifts through every chain of a netlist, written from
+a database or given as a file, with ``scan_mode`` and ``scan_en`` high, both
+resets inactive and both clocks on one 40 ns tester clock. It sends a
+pseudo-random pattern of the longest chain plus 40 bits into all chains at
+once and fails unless every bit leaves ``scan_out[k]`` unchanged after exactly
+the number of flops that the description lists for chain k. The cell models
+are written from the kit's Liberty by Yosys, and the clock gates come from
+``tests/scan_cells.v``. Verilator runs it in two states, with every flop
+starting from a seeded random value, so that a flop that does not shift shows
+as wrong bits. ``SCAN_SHIFT_SIMULATOR=icarus`` runs the same bench in four
+states and also counts X.
+
+6.5 Results
+-----------
+
+The trial netlist of run 2 was stitched by the hook, then repaired and placed
+in detail by the flow. The table gives the chains.
+
+=========================================  ====================================
+Quantity                                   Value
+=========================================  ====================================
+Scan flops                                 13,801 (13,711 clk, 90 pclk)
+Chain lengths                              1,726 (chain 0) and 1,725
+Lockup latches                             1 (chain 0, pclk to clk)
+Tie cells removed                          240 (232 clock gates, 8 outputs)
+Enable buffers                             671 in 4 levels
+Wire between flop centres                  191 mm, median hop 10 um,
+                                           longest 808 um
+Stitch run time                            30 s, of which 20 s is the new
+                                           parasitic estimate
+Shift simulation, Verilator                3 min to build, under 1 s to run
+Shift simulation, Icarus                   14 to 21 min
+=========================================  ====================================
+
+The stitch costs little timing. The table compares the flow with and without
+it, the latter being runs 2 and 4.
+
+===================================  ===================  =====================
+Quantity                             Not stitched         Stitched
+===================================  ===================  =====================
+Worst setup slack, global placement  +0.380 ns            -0.150 ns
+                                                          (``scan_out[3]``)
+Repair after placement               1,205 buffers in     1,309 buffers in
+                                     491 nets             551 nets
+Metric loop, detailed placement      +0.20 ns             +0.168 ns
+Worst hold slack, detailed place     -                    +0.117 ns
+===================================  ===================  =====================
+
+The negative slack at global placement is the unbuffered wire from the last
+flop of chain 3 to its output gate, which the repair then buffers. After
+detailed placement the floorplan check passes every scan item and the shift
+simulation passes all eight chains.
 
 7 Floorplan check
 =================
@@ -298,3 +431,131 @@ Global placement runs without its routability mode. With the macros taking
 spreads the cells by about 75% of their area and adds six minutes. On this
 floorplan it also lost timing: the worst path, the workers' forward metric
 update, had -0.475 ns with it and +0.380 ns without it.
+
+9 Own figures
+=============
+
+Four targets of the specification are measured on the layout database by the
+project's own scripts, because the sign-off command does not measure them.
+Each script reads the database named by ``FIGURE_ODB`` (the placed database
+when it is not set), prints one ``FIGURE`` line for each figure with a few
+lines of detail, and exits with a failure when a figure misses its target or
+cannot be computed. The scripts run on the placed database, with ideal clocks,
+and on the routed ``6_final.odb`` with its clock tree. The exit criteria take
+the idle ratio and the gated-flop share from the routed ECO database.
+
+The table gives each figure, its target and its definition.
+
+============================  =============  ==================================
+Figure                        Target         Definition
+============================  =============  ==================================
+``gated_flop_pct``            at least 90 %  flops whose clock pin is reached
+                                             from the ``GCLK`` output of an
+                                             ``sdlclkp`` or ``dlclkp`` cell
+                                             through buffers and inverters
+                                             only, over all flops
+``banned_count``              0 on the ECO   instances of the families in
+                                             section 9.1
+``banned_pct``                -              that count over the standard-cell
+                                             instances
+``hold_revisit``              -              ``yes`` when ``banned_pct``
+                                             exceeds 5 %, and the base's hold
+                                             repair is then revisited
+``utilization_pct``           46 % within 2  cell area of the scan-inserted
+                                             netlist over the core area less
+                                             the macro footprints
+``utilization_database_pct``  -              the same with every standard cell
+                                             of the database
+``outline_width_um``          -              core width that section 4.3 gives
+                                             for the measured cell area at 46 %
+``outline_height_um``         -              core height of that outline
+``outline_aspect``            -              aspect of that outline
+``idle_power_pct``            at most 15 %   standard-cell power with no frame
+                                             and every unit clock gate off,
+                                             over that of the sustained
+                                             workload, macros left out of both
+============================  =============  ==================================
+
+Flops are the edge-triggered standard cells. Clock gates and the lockup
+latches of the scan chains are level-sensitive and are left out. The
+standard-cell instances exclude taps, fill, decap and end caps, and include
+diodes and tie cells, as the ECO's count of changed instances does. The
+scan-inserted netlist is the database without the buffers that placement,
+repair and the clock tree insert, which the database marks as ``TIMING``.
+``banned_cells.tcl`` reports the count on the base database, and fails on
+more than ``BANNED_MAX`` instances when that is set (0 for the ECO database).
+
+9.1 Banned families
+-------------------
+
+The kit update bans the families below, at any drive unless one is named.
+
+===============================================  =================================
+Cells                                            Family
+===============================================  =================================
+``dlygate4sd*``, ``dlymetal6s*``,                delay cells
+``clkdlybuf4s*``
+``clkbuf_1``, ``clkinv_1``,                      drive-1 clock buffers and
+``lpflow_clkbufkapwr_1``,                        inverters
+``lpflow_clkinvkapwr_1``
+``a2111o``, ``a2111oi``, ``o2111a``,             2111 AND-OR and OR-AND
+``o2111ai``
+===============================================  =================================
+
+9.2 Idle power
+--------------
+
+``tests/power_activity.sh`` runs the bench's workload run (``+test=workload``)
+under Verilator with ``tests/power_tb.sv`` as top. The bench prints the
+steady window, from the end of the first decoded block to the end of the
+last, and the idle window of 2,000 cycles after traffic has stopped. The
+activity file (SAIF) counts from time 0, so the run is repeated to stop at
+each window edge, and a window's toggles and high time are the difference of
+two runs. The idle window ends 100 ns before the bench stops. The tables are
+written to ``build/power`` (``POWER_WORK``).
+
+``scripts/idle_power.tcl`` reads the database at the typical corner (tt,
+25 C, 1.80 V, with the SRAM's typical view) in functional mode, with
+parasitics estimated from placement, or read from ``POWER_SPEF``. Each signal
+of the tables that names a netlist net gives the activity of that net's
+driver, and SRAM and clock-gate pins are taken from their simulation models.
+A flop whose output net was renamed is found by its instance name. OpenSTA
+propagates the activity through the unnamed combinational logic and through
+the clock gates. The script gives no figure unless at least 90 % of the flops
+are annotated in both windows, and it fails when a clock gate of the RTL
+toggles in the idle window.
+
+Note that the activity comes from the RTL and is free of glitches, and the
+logic between registers is estimated by propagation. The power figures are
+estimates because the SRAM has a typical view only, and before the clock tree
+is built they leave the tree out.
+
+9.3 Figures at placement
+------------------------
+
+The scripts were run with four threads on the placed database of run 2, with
+the activity of the workload run of the same RTL. The table gives the figures
+and the run times.
+
+============================  ========  ======  ==================
+Figure                        Value     Target  Run time
+============================  ========  ======  ==================
+``gated_flop_pct``            99.57 %   90 %    13 s
+``banned_count``              207       -       10 s
+``banned_pct``                0.159 %   -
+``utilization_pct``           45.50 %   46 %    5 s
+``utilization_database_pct``  49.86 %   -
+``outline_aspect``            1.239     -
+``idle_power_pct``            0.65 %    15 %    80 s, and 84 s for
+                                                the activity
+============================  ========  ======  ==================
+
+The 59 ungated flops are the register file (31), the iteration control (22)
+and the reset synchronizers (6), which run on the free clocks. The banned
+instances are 92 ``o2111ai_1``, 54 ``clkinv_1``, 20 ``o2111a_1`` and 41 other
+2111 cells. The power figures are 1.28 mW idle against 198.15 mW for the
+workload, of which 165.56 mW is combinational logic. The activity reaches
+13,499 of 13,801 flops. The others are 298 flops of the demapper whose arrays
+the synthesis renamed, and four more, whose activity is propagated. The idle
+figure has no clock tree yet and stands as an estimate until it is measured on
+the routed database.

@@ -31,7 +31,7 @@ FLOW_COMMON      = $(DESIGN_JSON) flow/config.mk flow/views.tcl \
 SYNTH_INPUTS     = $(FLOW_COMMON) $(FLOW_RTL) flow/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.mk flow/floorplan.tcl flow/macros.tcl \
                    flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl
-PLACE_INPUTS     = $(FLOW_COMMON) flow/place.mk flow/global_place.tcl \
+PLACE_INPUTS     = $(FLOW_COMMON) flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl \
                    flow/place_report.tcl
 DETAIL_INPUTS    = $(FLOW_COMMON) flow/place.mk flow/padding.tcl
 CTS_INPUTS       = $(FLOW_COMMON) flow/cts.mk flow/cts.tcl flow/padding.tcl

@@ -19,16 +19,12 @@ puts [exec head -3 $timing_report]
 # Unconstrained endpoints
 # ------------------------------------------------------------------------------
 
-# Scan inputs stay undriven until the chains are stitched, and are the only
-# endpoints allowed to be unconstrained here.
+# The chains are stitched by now, so every endpoint must be constrained.
 tee -variable setup_report -quiet {check_setup -verbose -unconstrained_endpoints}
 set unconstrained {}
 foreach line [split $setup_report "\n"] {
     set pin [string trim $line]
     if {$pin eq "" || [string match *unconstrained* $pin]} continue
-    set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
-    if {[llength $sta_pin] == 1 && [get_property $sta_pin lib_pin_name] in {SCD SCE}
-            && [get_nets -quiet -of_objects $sta_pin] eq "NULL"} continue
     lappend unconstrained $pin
 }
 if {[llength $unconstrained] > 0} {

@@ -4,7 +4,7 @@
 #
 # openroad -exit scripts/check_floorplan.tcl, from the project's root. CHECK_ODB
 # and FLOW_CONFIG name another database or settings file, and
-# CHECK_SCAN_STITCHED=1 makes a tied clock-gate test enable a failure.
+# CHECK_SCAN_STITCHED=1 makes the scan chain warnings failures.
 
 set failures 0
 
@@ -34,14 +34,22 @@ set config_path flow/config.mk
 if {[info exists ::env(FLOW_CONFIG)]} {
     set config_path $::env(FLOW_CONFIG)
 }
+# The settings file includes one file for each stage from its own folder.
 set settings [dict create]
-set channel [open $config_path r]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+set config_files [list $config_path]
+while {[llength $config_files] > 0} {
+    set config_files [lassign $config_files config_file]
+    set channel [open $config_file r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
+        if {[regexp {^include\s+\$\(FLOW_DIR\)/(\S+)$} $line -> included]} {
+            lappend config_files [file join [file dirname $config_path] $included]
+        }
     }
+    close $channel
 }
-close $channel
 foreach name {CORE_UTILIZATION_TARGET CORE_ASPECT_MIN CORE_ASPECT_MAX CHANNEL_WIDTH_MIN
               EAST_CHANNEL_WIDTH EDGE_MARGIN MACRO_HALO MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
     if {![dict exists $settings $name]} {
@@ -300,7 +308,9 @@ foreach blockage [$block getBlockages] {
         incr soft
     }
 }
-check [expr {$soft >= 20}] "$soft soft blockages over channel mouths"
+# Five channels in two rows take a mouth and an outer part each, and the
+# margins around the rows take twelve more.
+check [expr {$soft >= 32}] "$soft soft blockages over channels, mouths and margins"
 
 # ------------------------------------------------------------------------------
 # Pins and layers
@@ -376,9 +386,86 @@ foreach net [$block getNets] {
 check [expr {$high_wires == 0}] "$high_wires signal nets routed above [dict get $settings MAX_ROUTING_LAYER]"
 
 # ------------------------------------------------------------------------------
-# Clock gate test enables
+# Scan
 # ------------------------------------------------------------------------------
 
+set stitched [expr {[info exists ::env(CHECK_SCAN_STITCHED)] && $::env(CHECK_SCAN_STITCHED)}]
+proc scan_check {ok message} {
+    global stitched
+    if {$stitched} {
+        check $ok $message
+    } elseif {!$ok} {
+        puts "check_floorplan: WARNING  $message, chains not stitched yet"
+    }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    return [regexp {__(clk)?buf_[0-9]+$|__clkdlybuf4s[0-9]+_[0-9]+$|__dlygate4sd[0-9]_[0-9]+$|__dlymetal6s[0-9]s_[0-9]+$} \
+        [[$inst getMaster] getName]]
+}
+
+# The port, or the pin of the first cell other than a buffer, that drives a
+# net, as {port NAME}, {pin ITERM} or {none}. Results are kept by net, since
+# the scan enable has a load on every flop.
+set net_sources [dict create]
+proc source_of {net} {
+    global net_sources
+    if {$net eq "NULL"} {
+        return none
+    }
+    set name [$net getName]
+    if {[dict exists $net_sources $name]} {
+        return [dict get $net_sources $name]
+    }
+    set result none
+    set inputs [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]
+    if {[llength $inputs] > 0} {
+        set result [list port [[lindex $inputs 0] getName]]
+    } else {
+        set driver [driver_of $net]
+        if {$driver ne ""} {
+            set inst [$driver getInst]
+            if {[is_buffer $inst]} {
+                set result [source_of [[$inst findITerm A] getNet]]
+            } else {
+                set result [list pin $driver]
+            }
+        }
+    }
+    dict set net_sources $name $result
+    return $result
+}
+
+proc port_of {net} {
+    lassign [source_of $net] kind value
+    return [expr {$kind eq "port" ? $value : ""}]
+}
+
+proc clock_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        lassign [source_of $net] kind value
+        if {$kind ne "pin"} {
+            return [expr {$kind eq "port" ? $value : ""}]
+        }
+        set inst [$value getInst]
+        if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+            return ""
+        }
+        set net [[$inst findITerm CLK] getNet]
+    }
+    return ""
+}
+
+# Test enables of clock gates
 set gates 0
 set tied 0
 foreach inst [$block getInsts] {
@@ -400,11 +487,143 @@ foreach inst [$block getInsts] {
         incr tied
     }
 }
-set stitched [expr {[info exists ::env(CHECK_SCAN_STITCHED)] && $::env(CHECK_SCAN_STITCHED)}]
-if {$stitched} {
-    check [expr {$tied == 0}] "$tied of $gates clock gate test enables tied"
-} elseif {$tied > 0} {
-    puts "check_floorplan: WARNING  $tied of $gates clock gate test enables tied, chains not stitched yet"
+scan_check [expr {$tied == 0}] "$tied of $gates clock gate test enables tied"
+
+# Ports
+set off_edge {}
+set ports {scan_en scan_mode}
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend ports scan_in\[$chain\] scan_out\[$chain\]
+}
+foreach name $ports {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        lappend off_edge $name
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[um [expr {([$box yMin] + [$box yMax]) / 2}]] - [um [$die yMin]] >= 2} {
+        lappend off_edge $name
+    }
+}
+check [expr {[llength $off_edge] == 0}] "scan ports on the south edge ([llength $off_edge] off: [lrange $off_edge 0 3])"
+
+# Flops and their clock domains
+set flop_domain [dict create]
+set scan_enables_off 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm SCD] eq "NULL" || [string match *__sdlclkp_* [$master getName]]} continue
+    dict set flop_domain $inst [clock_root [[$inst findITerm CLK] getNet]]
+    if {[port_of [[$inst findITerm SCE] getNet]] ne "scan_en"} {
+        incr scan_enables_off
+    }
+}
+set untraced [llength [lsearch -all -exact [dict values $flop_domain] ""]]
+check [expr {$untraced == 0}] "$untraced of [dict size $flop_domain] scan flops with a clock not traced to a port"
+scan_check [expr {$scan_enables_off == 0}] "$scan_enables_off of [dict size $flop_domain] scan flops with a test enable not on scan_en"
+
+# Each chain is traced back from its output gate to its input port. A lockup
+# latch must sit wherever the domain changes, open on the launching clock.
+set on_chain [dict create]
+set lengths {}
+set lockups 0
+set missing_lockups 0
+set wrong_lockups 0
+set chain_wire 0.0
+set longest_hop 0.0
+for {set chain 0} {$chain < 8} {incr chain} {
+    set fault ""
+    set elements {}
+    set bterm [$block findBTerm scan_out\[$chain\]]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    lassign [expr {$net eq "NULL" ? "none" : [source_of $net]}] kind gate
+    if {$kind ne "pin" || ![string match *__and2_* [[[$gate getInst] getMaster] getName]]} {
+        set fault "scan_out\[$chain\] not driven by an AND gate"
+    } else {
+        set gate [$gate getInst]
+        set inputs [list [[$gate findITerm A] getNet] [[$gate findITerm B] getNet]]
+        if {[port_of [lindex $inputs 1]] eq "scan_mode"} {
+            set net [lindex $inputs 0]
+        } elseif {[port_of [lindex $inputs 0]] eq "scan_mode"} {
+            set net [lindex $inputs 1]
+        } else {
+            set fault "scan_out\[$chain\] not gated by scan_mode"
+        }
+    }
+    while {$fault eq ""} {
+        lassign [source_of $net] kind source
+        if {$kind eq "port" && $source eq "scan_in\[$chain\]"} break
+        if {$kind ne "pin"} {
+            set fault "chain $chain reaches [expr {$kind eq "none" ? "an undriven net" : "port $source"}]"
+            break
+        }
+        set inst [$source getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[dict exists $flop_domain $inst] && [[$source getMTerm] getName] eq "Q"} {
+            if {[dict exists $on_chain $inst]} {
+                set fault "chain $chain meets [$inst getName] a second time"
+                break
+            }
+            dict set on_chain $inst $chain
+            lappend elements $inst
+            set net [[$inst findITerm SCD] getNet]
+        } elseif {[string match *__dlxtn_* $master_name]} {
+            lappend elements $inst
+            set net [[$inst findITerm D] getNet]
+        } else {
+            set fault "chain $chain passes through [$inst getName] ($master_name)"
+        }
+    }
+    if {$fault ne ""} {
+        scan_check 0 $fault
+        continue
+    }
+
+    set elements [lreverse $elements]
+    set flops [lmap inst $elements {expr {[dict exists $flop_domain $inst] ? $inst : [continue]}}]
+    lappend lengths [llength $flops]
+    set launch ""
+    set latch ""
+    foreach inst $elements {
+        if {![dict exists $flop_domain $inst]} {
+            set latch $inst
+            incr lockups
+            continue
+        }
+        if {$launch ne ""} {
+            set box0 [$launch getBBox]
+            set box1 [$inst getBBox]
+            set hop [um [expr {abs([$box0 xMin] - [$box1 xMin]) + abs([$box0 yMin] - [$box1 yMin])}]]
+            set chain_wire [expr {$chain_wire + $hop}]
+            set longest_hop [expr {max($longest_hop, $hop)}]
+            set launch_domain [dict get $flop_domain $launch]
+            if {$launch_domain ne [dict get $flop_domain $inst]} {
+                if {$latch eq ""} {
+                    incr missing_lockups
+                } elseif {[clock_root [[$latch findITerm GATE_N] getNet]] ne $launch_domain} {
+                    incr wrong_lockups
+                }
+            }
+        }
+        set launch $inst
+        set latch ""
+    }
+    set last [lindex $flops end]
+    if {[string match *_sync/stage1* [$last getName]] || [string match u_clkrst/u_*rst*/stage1* [$last getName]]} {
+        scan_check 0 "chain $chain ends on synchronizer first stage [$last getName]"
+    }
+}
+set off_chain [expr {[dict size $flop_domain] - [dict size $on_chain]}]
+scan_check [expr {[llength $lengths] == 8}] "[llength $lengths] of 8 chains traced from scan_in to scan_out"
+scan_check [expr {$off_chain == 0}] "$off_chain of [dict size $flop_domain] scan flops on no chain"
+if {[llength $lengths] > 0} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest  [tcl::mathfunc::max {*}$lengths]
+    scan_check [expr {$longest - $shortest <= 1}] "chain lengths $shortest to $longest flops"
+    scan_check [expr {$missing_lockups == 0 && $wrong_lockups == 0}] \
+        "$lockups lockup latches, $missing_lockups domain changes without one, $wrong_lockups on the wrong clock"
+    puts [format "check_floorplan: info  chain wire %.0f um between flops, longest hop %.0f um" $chain_wire $longest_hop]
 }
 
 # ------------------------------------------------------------------------------
