@@ -9,7 +9,8 @@ CONFIG  := signoff/tdec.toml
 
 .PHONY: all cases model-check own-tests function early check-floorplan loop-margin \
         ci ci-function ci-layout power-activity gated-flops banned-cells utilization \
-        idle-power figures signoff check-floorplan-final loop-margin-route scan-shift
+        idle-power figures signoff check-floorplan-final loop-margin-route scan-shift \
+        clock-report
 
 all: ci
 
@@ -80,8 +81,8 @@ check-floorplan: place
 # not stop the others, and the target fails if any of them failed.
 FINAL_ODB  = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
-SIGNOFF_OWN = own-tests scan-shift check-floorplan-final gated-flops banned-cells \
-              utilization idle-power loop-margin-route
+SIGNOFF_OWN = own-tests scan-shift check-floorplan-final clock-report gated-flops \
+              banned-cells utilization idle-power loop-margin-route
 
 signoff: finish
 	rc=0; \
@@ -97,6 +98,9 @@ loop-margin-route:
 
 scan-shift:
 	tests/scan_shift.sh $(FINAL_ODB)
+
+clock-report:
+	env CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl
 
 # ------------------------------------------------------------------------------
 # Continuous integration
