@@ -1,5 +1,5 @@
 ==============================================================================
-flow.rst    Implementation flow of tdec up to global placement
+flow.rst    Implementation flow of tdec
 ==============================================================================
 
 1 Flow
@@ -20,23 +20,32 @@ its inputs, the tools or the stage before it has changed, which a hash stamp in
 Target             Work                                Database
 =================  ==================================  =====================
 ``synth``          Yosys synthesis, clock gates        ``1_synth.odb``
-``floorplan``      outline, macros, pins, scan flops,  ``2_floorplan.odb``
-                   taps, power grid
-``place``          port buffers, global placement      ``3_3_place_gp.odb``
+``floorplan``      outline, macros, keep-outs, pins,   ``2_floorplan.odb``
+                   scan flops, taps, power grid
+``place``          port buffers, global placement,     ``3_3_place_gp.odb``
+                   scan stitching
+``detail-place``   repair of slew and load, detailed   ``3_place.odb``
+                   placement
+``cts``            clock tree, SDC read again, repair  ``4_cts.odb``
+``grt``            global routing, repair, antennas    ``5_1_grt.odb``
+``route``          detailed routing, filler cells      ``5_route.odb``
+``finish``         metal fill, final reports, GDS      ``6_final.gds``
 ``synth-units``    cells by unit (text table)          -
 ``place-image``    picture of the placed cells         ``build/flow/tdec_placed.png``
 =================  ==================================  =====================
 
-The flow stops when the constraints name an object that does not exist, and
-when an endpoint other than an unstitched scan input is unconstrained after
-global placement. ``scripts/check_floorplan.tcl`` then holds the placed
-database to the floorplan targets of section 7.
+Each stage reads its settings from a file of its own (``flow/synth.mk`` to
+``flow/route.mk``, included by ``flow/config.mk``), and its stamp hashes those
+settings, its hooks and the database of the stage before, so that a change to
+routing settings leaves synthesis and placement valid. The flow stops when the
+constraints name an object that does not exist, and when any endpoint is
+unconstrained after global placement. ``scripts/check_floorplan.tcl`` then
+holds the placed database to the floorplan and scan targets of section 7.
 
 2 Settings by stage
 ===================
 
-The settings are kept in ``flow/config.mk``. The table gives those that differ
-from the platform's defaults.
+The table gives the settings that differ from the platform's defaults.
 
 ==============  ==============================  ==================================
 Stage           Setting                         Value and reason
@@ -48,8 +57,10 @@ All             SRAM views                      run-time copies by
 Synthesis       ``SYNTH_SCRIPT``                ``flow/synth.tcl``, hierarchy kept
                                                 for counts by unit
 Synthesis       ``SYNTH_ARGS``, ``ABC_AREA``,   ``-noabc``, 1 and empty, so that
-                ``ADDER_MAP_FILE``              ABC maps for delay and adders are
-                                                Kogge-Stone
+                ``ADDER_MAP_FILE``              ABC maps for delay; the default
+                                                lookahead adders took 13% fewer
+                                                cells than Kogge-Stone at the
+                                                same loop depth
 Synthesis       ``CLOCK_GATE_CELL``             ``sky130_fd_sc_hd__sdlclkp_4``, on
                                                 4 or more flops of one enable
 Synthesis       ``DONT_USE_CELLS``              adds ``edfxtp_1``, ``edfxbp_1``,
@@ -62,17 +73,37 @@ Floorplan       ``POST_FLOORPLAN_TCL``          ``flow/scan_replace.tcl``
 Floorplan       ``TAPCELL_TCL``, ``PDN_TCL``    ``flow/tapcell.tcl``,
                                                 ``flow/pdn.tcl``
 Floorplan       ``MAX_ROUTING_LAYER``           ``met4``, with met5 for the grid
-Placement       ``PLACE_DENSITY``               0.56
+Floorplan       ``CHANNEL_OPEN_DEPTH``          120 um of each channel beside its
+                                                mouth open to logic, the rest of
+                                                the channels and margins kept
+                                                out (``runs/04_channel_keepouts.rst``)
+Placement       ``PLACE_DENSITY``               0.70, since the spine holds
+                                                about two thirds of its area
 Placement       ``BUFFER_PORTS_ARGS``           ``buf_4``, since the stock choice
                                                 is a delay cell
 Placement       ``GPL_ROUTABILITY_DRIVEN``      0, see section 8
-Placement       ``POST_GLOBAL_PLACE_TCL``       ``flow/place_report.tcl``, which
+Placement       ``POST_GLOBAL_PLACE_TCL``       ``flow/global_place.tcl``: scan
+                                                stitching, then
+                                                ``flow/place_report.tcl``, which
                                                 connects new buffers and reports
                                                 timing
 Placement       ``ENABLE_DPO``                  0, since the placement improver
                                                 stopped on this floorplan and
                                                 detailed placement is clean
                                                 without it
+Legalizing      ``PRE_*_TCL``                   ``flow/padding.tcl``, one free
+                                                site beside every tie cell
+Clock tree      ``SKIP_CTS_REPAIR_TIMING``,     1 and ``flow/cts.tcl``, which reads
+                ``POST_CTS_TCL``                the constraints again with the
+                                                tree built, then repairs
+Clock tree      ``HOLD_SLACK_MARGIN``           0.05 ns
+Routing         ``PRE_GLOBAL_ROUTE_TCL``        ``flow/global_route.tcl``: layer
+                                                adjustments 0.45, 0.35, 0.10 and
+                                                0.10 on met1 to met4
+Routing         ``POST_GLOBAL_ROUTE_TCL``       ``flow/antenna.tcl``, a second
+                                                antenna round with 30% margin
+Routing         detailed routing passes         30, set by
+                                                ``DETAILED_ROUTE_END_ITERATION``
 ==============  ==============================  ==================================
 
 ORFS sources ``FOOTPRINT_TCL`` right after it makes the outline, so macros and

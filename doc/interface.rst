@@ -106,34 +106,34 @@ or when the core is in reset.
 
 The register map lists every address.
 
-=============  =====  ======  ===========  ====================================
-Address        Name   Access  Reset        Function
-=============  =====  ======  ===========  ====================================
-0x000          ID     R       0x7DEC0100   block identification, in pclk domain
-0x004          STATUS R       -            bit 0: core in reset, in pclk domain
-0x010          CTRL   R/W     0x00000000   bit 0: enable carrier input
-0x014          FRAME  R/W     0x00000104   bits 1:0 map (0 to 2), bits 3:2 rate
-                                           (0: 1/2, 1: 16/21, 2: 16/18),
-                                           bits 5:4 ROBO (0: off, 1: high-speed,
-                                           2: standard, 3: mini), bits 11:8 FEC
-                                           blocks per PHY block (1 to 15)
-0x018          DECODE R/W     0x00000014   bits 3:0 iteration cap (1 to 15),
-                                           bit 4: early stop enable
-0x01C          P0     R/W     53           bits 11:0, staged P0
-0x020 to 02C   Q0..3  R/W     1, 1041, 9,  bits 11:0, staged Q(0) to Q(3)
-                              1049
-0x030          PLOAD  W       -            write any value: check the staged
-                                           permutation and make it active
-0x040          BLOCKS R       0            bits 15:0 blocks decoded
-0x044          LAST   R       0            status word of the last block
-0x048          DROPS  R       0            bits 15:0 carriers dropped for
-                                           their index, bits 31:16 PHY blocks
-                                           refused
-0x04C          ABORTS R       0            bits 15:0 FEC blocks abandoned by
-                                           an early block mark
-0x050          SYMS   R       0            bits 15:0 carriers with sym_last
-0x800 to EC8   TMAP   R/W     -            tone-map row (addr - 0x800) / 4
-=============  =====  ======  ===========  ====================================
+=============  ======  ======  ===========  ====================================
+Address        Name    Access  Reset        Function
+=============  ======  ======  ===========  ====================================
+0x000          ID      R       0x7DEC0100   block identification, in pclk domain
+0x004          STATUS  R       -            bit 0: core in reset, in pclk domain
+0x010          CTRL    R/W     0x00000000   bit 0: enable carrier input
+0x014          FRAME   R/W     0x00000104   bits 1:0 map (0 to 2), bits 3:2 rate
+                                            (0: 1/2, 1: 16/21, 2: 16/18),
+                                            bits 5:4 ROBO (0: off, 1: high-speed,
+                                            2: standard, 3: mini), bits 11:8 FEC
+                                            blocks per PHY block (1 to 15)
+0x018          DECODE  R/W     0x00000014   bits 3:0 iteration cap (1 to 15),
+                                            bit 4: early stop enable
+0x01C          P0      R/W     53           bits 11:0, staged P0
+0x020 to 02C   Q0..3   R/W     1, 1041, 9,  bits 11:0, staged Q(0) to Q(3)
+                               1049
+0x030          PLOAD   W       -            write any value: check the staged
+                                            permutation and make it active
+0x040          BLOCKS  R       0            bits 15:0 blocks decoded
+0x044          LAST    R       0            status word of the last block
+0x048          DROPS   R       0            bits 15:0 carriers dropped for
+                                            their index, bits 31:16 PHY blocks
+                                            refused
+0x04C          ABORTS  R       0            bits 15:0 FEC blocks abandoned by
+                                            an early block mark
+0x050          SYMS    R       0            bits 15:0 carriers with sym_last
+0x800 to EC8   TMAP    R/W     -            tone-map row (addr - 0x800) / 4
+=============  ======  ======  ===========  ====================================
 
 Counters wrap. A FEC block counts as abandoned when a block mark arrives while
 it holds at least one LLR, also when the new PHY block is refused. SYMS counts

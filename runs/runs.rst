@@ -13,15 +13,15 @@ that the stage does not give. An asterisk marks a run whose RTL lay between
 that commit and the next, and "global route 5" a short global route of five
 extra iterations.
 
-=====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================
-Run    Commit      Stage reached   WNS      TNS    Hold    Overflow  DRC  Area     Record
-=====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================
-1      20d3d22     global place    0.000    0.000  0.056   -         -    893187   ``01_trial_netlist.rst``
-2      c766421     global place    0.000    0.000  0.086   -         -    981225   ``01_trial_netlist.rst``
-3      768bbba     global place    -0.475   -0.859 0.098   -         -    -        ``01_trial_netlist.rst``
-4      c766421     detail place    0.000    0.000  -       -         -    -        ``01_trial_netlist.rst``
-5      c766421     global route    -7.804   -      -       175163    -    -        ``03_trial_route.rst``
-6      17c478d*    global route 5  0.000    0.000  0.104   79944     -    927338   ``04_channel_keepouts.rst``
-7      17c478d*    global route 5  0.000    0.000  0.129   47586     -    913040   ``04_channel_keepouts.rst``
-8      cd823ec     global route 5  0.000    0.000  0.117   45982     -    913535   ``04_channel_keepouts.rst``
-=====  ==========  ==============  =======  =====  ======  ========  ===  =======  ======================
+=====  ==========  ==============  =======  ======  ======  ========  ===  =======  ======================
+Run    Commit      Stage reached   WNS      TNS     Hold    Overflow  DRC  Area     Record
+=====  ==========  ==============  =======  ======  ======  ========  ===  =======  ======================
+1      20d3d22     global place    0.000    0.000   0.056   -         -    893187   ``01_trial_netlist.rst``
+2      c766421     global place    0.000    0.000   0.086   -         -    981225   ``01_trial_netlist.rst``
+3      768bbba     global place    -0.475   -0.859  0.098   -         -    -        ``01_trial_netlist.rst``
+4      c766421     detail place    0.000    0.000   -       -         -    -        ``01_trial_netlist.rst``
+5      c766421     global route    -7.804   -       -       175163    -    -        ``03_trial_route.rst``
+6      17c478d*    global route 5  0.000    0.000   0.104   79944     -    927338   ``04_channel_keepouts.rst``
+7      17c478d*    global route 5  0.000    0.000   0.129   47586     -    913040   ``04_channel_keepouts.rst``
+8      cd823ec     global route 5  0.000    0.000   0.117   45982     -    913535   ``04_channel_keepouts.rst``
+=====  ==========  ==============  =======  ======  ======  ========  ===  =======  ======================
