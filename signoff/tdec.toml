@@ -43,6 +43,45 @@ from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "asynchronous resets, released through reset synchronizers"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request", "u_regs.ack"]
+reason = "four-phase request and acknowledge of the register access, two flops on each side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkrst.u_apb_rst.stage2"]
+reason = "APB reset level, taken into clk through two flops as the clear of the register map"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_word", "u_regs.hold_wdata", "u_regs.hold_write"]
+reason = "access held in pclk from the request until its acknowledge, captured in clk behind the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.response_data", "u_regs.response_error"]
+reason = "response held in clk from the acknowledge until the request falls, captured in pclk behind the acknowledge synchronizer"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["car_data[43]"]
+reason = "the first-carrier mark of a symbol has no function; the last-carrier mark is counted"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from pclk to clk flops"
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
