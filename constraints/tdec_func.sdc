@@ -27,6 +27,10 @@ if {!([info exists ::env(TDEC_SCAN_FREE)] && $::env(TDEC_SCAN_FREE))} {
     set_case_analysis 0 [get_ports scan_mode]
     # Scan shift is off in functional operation.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Both controls are held constant in every sign-off mode, so only the
+    # shift paths that they open are timed, not the controls themselves.
+    set_false_path -from [get_ports {scan_en scan_mode}]
 }
 
 source constraints/tdec_common.tcl

@@ -34,7 +34,8 @@ FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.mk flow/floorplan.tcl flow/macr
 PLACE_INPUTS     = $(FLOW_COMMON) flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl \
                    flow/place_report.tcl
 DETAIL_INPUTS    = $(FLOW_COMMON) flow/place.mk flow/padding.tcl
-CTS_INPUTS       = $(FLOW_COMMON) flow/cts.mk flow/cts.tcl flow/padding.tcl
+CTS_INPUTS       = $(FLOW_COMMON) flow/cts.mk flow/cts.tcl flow/padding.tcl flow/pre_cts.tcl \
+                   flow/clock_root.tcl
 GRT_INPUTS       = $(FLOW_COMMON) flow/route.mk flow/global_route.tcl flow/padding.tcl \
                    flow/antenna.tcl
 ROUTE_INPUTS     = $(FLOW_COMMON) flow/route.mk

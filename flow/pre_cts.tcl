@@ -1,0 +1,6 @@
+# ------------------------------------------------------------------------------
+# pre_cts.tcl    Steps before the clock tree
+# ------------------------------------------------------------------------------
+
+source $::env(TDEC_FLOW_DIR)/padding.tcl
+source $::env(TDEC_FLOW_DIR)/clock_root.tcl
