@@ -68,7 +68,7 @@ figures: place
 # ------------------------------------------------------------------------------
 
 function:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
