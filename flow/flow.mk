@@ -102,7 +102,7 @@ finish: route
 # Reports and checks
 # ------------------------------------------------------------------------------
 
-.PHONY: synth-units place-image flow-clean
+.PHONY: synth-units place-image congestion-image flow-clean
 
 synth-units: synth
 	env UNITS_RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit flow/report_units.tcl \
@@ -114,6 +114,15 @@ place-image: place
 	                $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	                $(abspath $(FLOW_WORK))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
 	    klayout -zz -r flow/image.py | tee $(FLOW_REPORTS)/placed_units.txt
+
+# The congestion map of the last global route, over the placed cells.
+congestion-image:
+	env IMAGE_DEF=$(FLOW_RESULTS)/3_3_place_gp.def IMAGE_PNG=$(abspath $(FLOW_WORK))/tdec_congestion.png \
+	    IMAGE_CONGESTION=$(FLOW_REPORTS)/congestion.rpt \
+	    IMAGE_LEFS="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	                $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	                $(abspath $(FLOW_WORK))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
+	    klayout -zz -r flow/image.py
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

@@ -3,6 +3,8 @@
 # ------------------------------------------------------------------------------
 #
 # klayout -zz -r flow/image.py, with IMAGE_DEF, IMAGE_PNG and IMAGE_LEFS set.
+# With IMAGE_CONGESTION naming a global route congestion report, the cells
+# are drawn grey and the overflowed routing tiles on top of them.
 
 import os
 import re
@@ -75,6 +77,30 @@ for index in layout.layer_indexes():
     if layout.get_info(index).name in ("met2.PIN", "met3.PIN"):
         top.shapes(pin_layer).insert(top.shapes(index))
 
+# Overflowed tiles in three shades, by the overflow of each tile.
+congestion = os.environ.get("IMAGE_CONGESTION")
+overflow_layers = []
+if congestion:
+    for index, unit in enumerate(units):
+        drawing[layout.layer(2000 + index, 0)] = 0xd9d9d9
+    shades = [(1, 0xf6b26b), (3, 0xe06666), (6, 0x990000)]
+    overflow_layers = [(layout.layer(1996 - rank, 0), colour) for rank, (_, colour) in enumerate(shades)]
+    overflow = None
+    tiles = 0
+    for line in open(congestion):
+        found = re.search(r"overflow:(\d+)", line)
+        if found:
+            overflow = int(found.group(1))
+        found = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+        if found and overflow:
+            x0, y0, x1, y1 = (round(float(value) / layout.dbu) for value in found.groups())
+            rank = max(rank for rank, (least, _) in enumerate(shades) if overflow >= least)
+            top.shapes(overflow_layers[rank][0]).insert(pya.Box(x0, y0, x1, y1))
+            tiles += 1
+    if tiles == 0:
+        raise SystemExit("image.py: no overflowed tile in " + congestion)
+    print("image.py: %d overflowed tiles" % tiles)
+
 # Only the boxes drawn in the top cell are shown.
 top.clear_insts()
 
@@ -101,6 +127,8 @@ add_layer(macro_layer, MACRO_COLOUR)
 for layer, colour in drawing.items():
     if layer != macro_layer:
         add_layer(layer, colour)
+for layer, colour in overflow_layers:
+    add_layer(layer, colour)
 add_layer(pin_layer, PIN_COLOUR)
 
 view.max_hier()
