@@ -19,12 +19,15 @@ puts [exec head -3 $timing_report]
 # Unconstrained endpoints
 # ------------------------------------------------------------------------------
 
-# The chains are stitched by now, so every endpoint must be constrained.
+# Test enables are reached only from scan_en, whose paths the flow does not
+# time, and are the only endpoints allowed to be unconstrained here.
 tee -variable setup_report -quiet {check_setup -verbose -unconstrained_endpoints}
 set unconstrained {}
 foreach line [split $setup_report "\n"] {
     set pin [string trim $line]
     if {$pin eq "" || [string match *unconstrained* $pin]} continue
+    set sta_pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+    if {[llength $sta_pin] == 1 && [get_property $sta_pin lib_pin_name] eq "SCE"} continue
     lappend unconstrained $pin
 }
 if {[llength $unconstrained] > 0} {

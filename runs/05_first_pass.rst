@@ -1,0 +1,71 @@
+==============================================================================
+05_first_pass.rst    Scan, clock tree and the first route of the full design
+==============================================================================
+
+1 Runs
+======
+
+Run 8 continued the placement of ``04_channel_keepouts.rst`` without scan
+through the clock tree and a full global route. Runs 9 and 10 are the
+committed flow from synthesis, with the chains stitched after global
+placement: run 9 with the first clock tree hook, run 10 with the clock input
+buffers and the scan controls left untimed in the flow. Run 10 then went on
+to GDS with the global route's overflow allowed. All ran at the slow corner
+with eight to ten threads. The stages of run 10 before the clock tree were
+built while the constraints still timed the scan controls; the repair that
+they caused at placement stayed in the database.
+
+2 Scan
+======
+
+The stitch placed 13,803 flops on eight chains of 1,725 and 1,726, with one
+lockup latch where chain 0 passes from its 90 pclk flops to clk, 671 buffers
+for ``scan_en`` and 168.6 mm of chain wire. Global placement read -2.35 ns
+right after stitching, on boundary metric paths whose first flops now also
+drive a chain wire of up to 1 mm; the repair of detailed placement removed it.
+
+::
+
+    scan_stitch: 13803 flops in 8 chains of 1725 to 1726, 1 lockup latches, 0 moved off a synchronizer
+    scan_stitch: 232 of 240 clock gates moved to scan_en, 240 tie cells removed, 671 enable buffers in 4 levels
+
+3 Clock tree
+============
+
+The tree builder balanced the gated branches, which run through a unit gate
+and an enable gate each, against the free ones, and added 271 delay buffers
+to do so. Insertion delay at the clk registers is 6.0 to 7.5 ns at the slow
+corner (``scripts/clock_report.tcl``). After the tree, run 9 read -1.64 ns on
+scan enable pins of pclk flops, which the flow timed as crossings from a
+clk-referenced input, and the port driver of ``clk`` saw 1.7 ns of slew on a
+millimetre of wire to the root buffer. Run 10 fixed both.
+
+================================  =========  =========  =========
+Figure (slow corner, after tree)  Run 8      Run 9      Run 10
+================================  =========  =========  =========
+WNS on clk (ns)                   -0.464     -1.642     -0.456
+Worst hold (ns)                   0.046      0.043      0.045
+Root insertion at ``clk`` (ns)    1.29       1.29       buffered
+================================  =========  =========  =========
+
+The remaining miss is the clock gating check of the channel buffer's unit
+gate, whose enable includes the synchronized core reset. That register sits
+at 7.2 ns of insertion and the gate at 1.7 ns, so the enable has 7 ns.
+
+4 Global route
+==============
+
+Neither placement routes globally. Run 8 (no scan) stalled near 30,700 of
+overflow from iteration 15 on, and run 10 (with the chains, their enable
+tree and 1,139 hold buffers) reached 59,441 after ten iterations::
+
+    congestion-10.rpt   run 8    17,823 after 10, 30,723 after 15, 30,702 after 25
+    congestion-10.rpt   run 10   89,424 after 5, 59,441 after 10
+
+The congestion map of run 8 shows the overflow in the middle of the spine,
+under columns c1 to c3, where the four workers, the crossbar and the channel
+buffer meet, and on the tiles over the SRAMs next to the spine, where the
+router pushes wires that the spine cannot hold. The channels themselves and
+the west end of the spine are clear. The spine holds 62.7% of its area in
+cells before repair and 67.7% after, above the plan's 60% for any region,
+because the channels carry only the macros' nets.
