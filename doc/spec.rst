@@ -409,7 +409,8 @@ shift     scan shift, scan_mode = 1, scan_en = 1, both clocks 40 ns    -
 Every crossing between clk and pclk is a four-phase request and acknowledge
 handshake on held data, both low at rest, bounded by a maximum delay of one
 clk period. ``rst_n`` also reaches the pclk domain through a reset synchronizer
-that asserts asynchronously. Flops that drive SRAM controls have a synchronous
+that asserts asynchronously, and the APB reset level reaches the clk domain
+through a two-flop synchronizer, where it clears the register map. Flops that drive SRAM controls have a synchronous
 reset only, so a reset can never move a control inside a macro's setup window.
 In shift, both resets are held inactive and both clocks come from one tester
 clock.
@@ -444,8 +445,13 @@ c4 (east)   u_ext2     u_ext3     worker 3, output unit, ``dec_*`` pins
 ==========  =========  =========  ==============================================
 
 The macros' port 0 control pins face the spine, and their data pins lie along
-vertical channels between the columns, which hold the capture registers and
-the workers' spill. A routing margin of 15 um runs along the north, south and
+vertical channels between the columns. Because the macros block met1 to met4,
+a channel's vertical tracks are the only path from the macro rows to the
+spine, and the macros' own nets need most of them. Logic is therefore kept out
+of the channels and margins, except a strip of 120 um beyond each channel
+mouth, which holds capture registers and drivers. The spine takes the rest of
+the logic, at about two thirds of its area, above the 60% that the plan set
+for any region. A routing margin of 15 um runs along the north, south and
 west edges, and an east channel serves the outer data edge of c4 and the output
 pins. The south edge takes APB, scan, clocks and resets, spread over the
 channel mouths. Utilization is the standard-cell area of the scan-inserted
@@ -459,10 +465,12 @@ The core width is the macro columns, four inner channels, the east channel and
 the west margin, and its height is the two macro rows, their margins and the
 spine. The spine height and the channel width are the free terms that bring
 utilization to 46% with the aspect between 1.2 and 1.5. "Implementation flow
-of tdec up to global placement", section 4.3, gives the equations. For the trial netlist, 903,522 um2
-of cells with scan flops give a core of 2437.54 x 1974.72 um (aspect 1.23),
-channels of 69.92 um and a spine of 578.52 um. The outline is fixed from the
-measured area at RTL freeze.
+of tdec", section 4.3, gives the equations. At RTL freeze the scan-inserted
+netlist has 821,315 um2 of standard cells, and 46% gives a core of
+2437.54 x 1901.28 um (aspect 1.28) with channels of 69.92 um and a spine of
+503.20 um. The flow sizes the outline from the synthesized area with every
+flop counted as a scan flop, 1.4% above the scan-inserted area, and builds a
+core of 2437.54 x 1912.16 um, at 45.24% by the rule.
 
 11 Clock tree and idle power
 ============================
