@@ -10,3 +10,16 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
+
+# The tree's clock nets carry a double-spacing rule. Where a round of global
+# routing ends with overflow, the router drops that rule from some of them
+# and starts another round, which took over 40 iterations on this design
+# (GRT-0273). The rule is dropped from every net before the first round.
+set rule_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rule_nets
+    }
+}
+utl::info FLW 91 "global_route: non-default rule dropped from $rule_nets nets"

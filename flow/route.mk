@@ -5,6 +5,11 @@
 export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/antenna.tcl
 
-# Most violations go within the first passes, and the last ones can take
-# hours; what is left after 30 passes is repaired by ECO.
-export DETAILED_ROUTE_END_ITERATION = 30
+# The first pass routes through to GDS with the global route's overflow left
+# in place (runs 8 and 10 stalled at 30,000 and 59,000), so that sign-off
+# sees every stage. Repair at global route is left to the ECO stage, and
+# detailed routing stops after three passes.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                                      -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR      = 1
+export DETAILED_ROUTE_END_ITERATION = 3
