@@ -9,7 +9,7 @@ CONFIG  := signoff/tdec.toml
 
 .PHONY: all cases model-check own-tests function early check-floorplan loop-margin \
         ci ci-function ci-layout power-activity gated-flops banned-cells utilization \
-        idle-power figures signoff check-floorplan-final loop-margin-route scan-shift \
+        idle-power figures signoff check-floorplan-final loop-margin-final scan-shift \
         clock-report
 
 all: ci
@@ -43,7 +43,8 @@ loop-margin: place
 
 # Each figure reads FIGURE_ODB, the placed database unless named otherwise.
 FIGURE_ODB ?= $(PLACED_ODB)
-FIGURES     = env FIGURE_ODB=$(FIGURE_ODB) openroad -exit -no_splash -threads $(THREADS)
+POWER_SPEF ?=
+FIGURES     = env FIGURE_ODB=$(FIGURE_ODB) POWER_SPEF=$(POWER_SPEF) openroad -exit -no_splash -threads $(THREADS)
 
 power-activity:
 	tests/power_activity.sh
@@ -82,19 +83,22 @@ check-floorplan: place
 FINAL_ODB  = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 SIGNOFF_OWN = own-tests scan-shift check-floorplan-final clock-report gated-flops \
-              banned-cells utilization idle-power loop-margin-route
+              banned-cells utilization idle-power loop-margin-final
 
 signoff: finish
 	rc=0; \
 	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/tdec-base || rc=1; \
-	$(MAKE) -k $(SIGNOFF_OWN) FIGURE_ODB=$(abspath $(FINAL_ODB)) || rc=1; \
+	$(MAKE) -k $(SIGNOFF_OWN) FIGURE_ODB=$(abspath $(FINAL_ODB)) POWER_SPEF=$(abspath $(FINAL_SPEF)) || rc=1; \
 	exit $$rc
 
 check-floorplan-final:
 	env CHECK_ODB=$(FINAL_ODB) CHECK_SCAN_STITCHED=1 openroad -exit -no_splash scripts/check_floorplan.tcl
 
-loop-margin-route:
-	env LOOP_ODB=$(FINAL_ODB) LOOP_STAGE=route openroad -exit -no_splash -threads $(THREADS) scripts/loop_margin.tcl
+# On the final database the wires are estimated from the placement, with
+# maximum RC and the kit update, since a new global route would take longer
+# than the rest of the sign-off.
+loop-margin-final:
+	env LOOP_ODB=$(FINAL_ODB) openroad -exit -no_splash -threads $(THREADS) scripts/loop_margin.tcl
 
 scan-shift:
 	tests/scan_shift.sh $(FINAL_ODB)

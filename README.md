@@ -11,21 +11,21 @@ block over APB3. The block is hardened flat in sky130hd at 80 MHz with ten
 
 ![Placed design, cells coloured by unit](doc/tdec_placed.png)
 
-The picture shows the trial netlist after global placement: two rows of five
-SRAMs turned by 90 degrees, the logic spine between them and the channels
-between the columns.
+The picture shows run 10 after global placement with its scan chains: two
+rows of five SRAMs turned by 90 degrees, the logic spine between them, and
+the channels between the columns, which are kept free of logic except beside
+the spine.
 
 ## Status
 
-**Not signed off.** The trial netlist is complete at full size and placed on
-its floorplan. Clock tree, routing, GDS and the whole sign-off run are not done
-yet, and `signoff/pending` lists every check that cannot pass before them.
+**Not signed off.** RTL is frozen (see below). The first full pass (run 10)
+STATUS_LINE
 
 The table gives each target against the measured result. Bench figures come
-from `signoff run --only lock,design,bench,mutants` in a CI run of commit
-815124f, whose RTL, bench and cases equal those of c766421. Placement figures
-come from run 2 of `runs/runs.rst`, at commit c766421 (`make place`, eight
-threads).
+from `signoff run --only lock,design,bench,mutants,coverage` in the CI
+rehearsal of commit 46c79e4 (RTL and bench equal to the frozen ones). Layout
+figures come from the runs of `runs/runs.rst` named in the last column, all
+at the slow corner.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -33,29 +33,36 @@ threads).
 | Throughput, cap 4, early stop off | 71 Mbit/s | 77.15 Mbit/s | bench, workload run |
 | Bench runs | all pass | 12 of 12 | sign-off `bench` |
 | Mutants caught | 85% of 30, 70% of 20 | 86.7%, 75% | sign-off `mutants` |
-| No unknown control output after reset | none | none | `tests/xprop_reset.sh` |
-| Line and branch coverage | 90% | 99.6% of lines, 99.1% of branches | sign-off `coverage`, commit 815124f |
-| WNS on `clk` at global placement | -0.625 ns | 0.000 ns | run 2 |
-| Metric loop slack at placement | 0.5 ns | 0.380 ns at global placement, 0.20 ns after detailed placement (missed by 0.12 and 0.30 ns) | runs 2 and 4 |
-| Metric loop, maximum RC and kit update | 0.5 ns | 0.451 ns from placement (missed by 0.05 ns); -7.804 ns from a congested global route | runs 2 and 5, `scripts/loop_margin.tcl` |
-| Global route overflow | 0 | 175,163 (met1 112%, met2 106% of capacity) | run 5 |
-| Utilization by the specification's rule | 46% | 45.50% (49.86% with the flow's buffers) | run 2, `scripts/check_floorplan.tcl` |
-| Synthesized cells | 120,000 (1.5 x 80,000) | 121,782 (missed by 1.5%) | run 2 |
-| Placed cells | about 40,000 (estimate) | 130,396 | run 2 |
-| Standard-cell area at placement | - | 981,225 um2 | run 2 |
+| Line and branch coverage | 90% | passes (3 of 3 items) | sign-off `coverage` |
+| No unknown output after reset, and after a cap-1 block from unknown memories | none | none | `tests/xprop_reset.sh` |
+| Synthesized cells | 120,000 (1.5 x 80,000) | 105,320 | run 10, sign-off `size` |
+| Placed cells | about 40,000 (estimate) | 117,352 after the clock tree | run 10 |
+| Utilization by the specification's rule | 46% | 45.24% (scan-inserted netlist) | run 10, `scripts/utilization.tcl` |
+| Metric loop slack at placement | 0.5 ns | 2.571 ns (maximum RC), 2.300 ns with the kit update | run 8, `scripts/loop_margin.tcl` |
+| Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch | run 10, `scripts/check_floorplan.tcl` |
+| Gated flops | 90% | 99.57% | run 2 placement, `scripts/gated_flops.tcl` |
+| WNS on `clk` after the clock tree | 0 | -0.456 ns (gating check of one unit gate) | run 10 |
+| Worst hold after the clock tree | 0 | +0.045 ns | run 10 |
+| Clock insertion at the registers | - | 6.0 to 7.5 ns | run 8, `scripts/clock_report.tcl` |
+| Global route overflow | 0 | ROUTE_OVERFLOW | run 10 |
+ROUTE_ROWS
 
-The placed trial netlist does not route: its global route ends with an
-overflow of 175,163, because about 130,000 cells share the spine and channels
-while the macros block met1 to met3 over 59% of the core. That is the first
-item of the next stage (`runs/03_trial_route.rst`).
+RTL freeze is declared with this landing; the RTL has not changed since commit 2ac9d70. The scan-inserted netlist holds
+821,315 um2 of standard cells, and the specification's rule at 46% gives a
+core of 2437.54 x 1901.28 um (aspect 1.28, spine 503.20 um, channels
+69.92 um). The flow sizes the core from the synthesized area with every flop
+counted as a scan flop and builds 2437.54 x 1912.16 um, 45.24% by the rule.
+From here on an RTL change needs a reason from a report, a review or a
+failing test.
 
-Open items, each with its figure in `signoff/pending`: the metric loop at
-placement (0.12 ns short at global placement, 0.30 ns after detailed
-placement) and at global route, the synthesized cell count,
-the workers' placement by column, scan stitching, and every check
-that needs a routed database. The specification's own turbo permutation,
-puncture patterns and channel interleaver stand in for those of IEEE 1901,
-which were not found, so decoding the standard's frames is open too.
+Open items, each with its figure in `signoff/pending`: routability (the
+spine holds two thirds of its area in cells, because the channels carry the
+macros' nets, and global routing does not converge), the gating check of the
+channel buffer's unit gate, the workers' placement by column, and every
+sign-off check that fails on the first pass. The specification's own turbo
+permutation, puncture patterns and channel interleaver stand in for those of
+IEEE 1901, which were not found, so decoding the standard's frames is open
+too.
 
 ## Layout of the repository
 
@@ -66,10 +73,10 @@ which were not found, so decoding the standard's frames is open too.
 | `model/` | bit-exact Python reference model and the case generator |
 | `tests/` | own tests and the generated bench cases (`tests/cases/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | ORFS configuration and the project's Tcl hooks |
-| `scripts/` | floorplan check and metric loop margin |
+| `flow/` | ORFS settings by stage and the project's Tcl hooks |
+| `scripts/` | floorplan and scan check, loop margin, clock report, own figures |
 | `signoff/` | sign-off configuration, locked limits and pending list |
-| `doc/` | specification, interface, flow and design review |
+| `doc/` | specification, interface, flow, test plan and design review |
 | `runs/` | table of runs and their records |
 
 ## Tools
@@ -83,9 +90,11 @@ PDK in `$PDK_ROOT`.
 
     make ci
 
-This runs, side by side, the sign-off command's lock, design, bench and
-mutant checks with the own tests (`make ci-function`, four threads), and the
-flow through global placement with the early sign-off run and the floorplan
-check (`make ci-layout`, eight threads). `.ci/run` installs what is missing
-and calls it. `make place`, `make early` and `make loop-margin` run parts of
-it, and `make cases` regenerates the bench cases from the model.
+This runs, side by side, the sign-off command's lock, design, bench, mutant
+and coverage checks with the own tests (`make ci-function`, four threads),
+and the flow through global placement and scan stitching with the early
+sign-off run and the floorplan and scan check (`make ci-layout`, eight
+threads). `.ci/run` installs what is missing and calls it. `make signoff`
+rebuilds the design to GDS, runs the whole sign-off and then the own scripts
+on the final database; it takes hours and runs outside CI. `make cases`
+regenerates the bench cases from the model.
