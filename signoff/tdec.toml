@@ -2,7 +2,7 @@
 # tdec.toml    Sign-off configuration of the turbo decoder
 # ------------------------------------------------------------------------------
 
-include = ["signoff/tdec.limits.toml", "signoff/variant_$variant.toml"]
+include = ["signoff/tdec.limits.toml", "signoff/variant_$variant.toml", "signoff/power_sources.toml"]
 name    = "tdec-$variant"
 design  = "design.json"
 patience = 4
