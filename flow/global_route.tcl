@@ -23,3 +23,16 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 utl::info FLW 91 "global_route: non-default rule dropped from $rule_nets nets"
+
+# The stock script routes the nets of its power recovery again without
+# -allow_congestion, which stops the stage on the overflow that the first
+# round let through. The flag is passed on to those incremental rounds.
+if {[info commands ::tdec_stock_global_route] eq ""} {
+    rename ::global_route ::tdec_stock_global_route
+    proc ::global_route {args} {
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        ::tdec_stock_global_route {*}$args
+    }
+}
