@@ -5,24 +5,24 @@
 # The tree's root buffer goes to the middle of its sinks, about a millimetre
 # from the clock pin on the south edge, and the port's own driver then sees
 # 1.7 ns of slew on that wire. A buffer at each clock pin drives it instead.
+# The port keeps its net, whose name a netlist gives to the port, and the
+# loads move to a new net behind the buffer.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 
 foreach port {clk pclk} {
     set bterm [$block findBTerm $port]
-    set tree_net [$bterm getNet]
-    set pin_net [odb::dbNet_create $block ${port}_pin]
-    $pin_net setSigType CLOCK
-    $bterm connect $pin_net
+    set pin_net [$bterm getNet]
+    set tree_net [odb::dbNet_create $block ${port}_buffered]
+    $tree_net setSigType CLOCK
+    foreach iterm [$pin_net getITerms] {
+        $iterm connect $tree_net
+    }
 
     set buffer [odb::dbInst_create $block $buffer_master ${port}_input_buffer]
     [$buffer findITerm A] connect $pin_net
     [$buffer findITerm X] connect $tree_net
-    [$buffer findITerm VPWR] connect [$block findNet VDD]
-    [$buffer findITerm VGND] connect [$block findNet VSS]
-    [$buffer findITerm VPB] connect [$block findNet VDD]
-    [$buffer findITerm VNB] connect [$block findNet VSS]
 
     # Just inside the core, beside the pin.
     lassign [lrange [$bterm getFirstPinLocation] 1 2] pin_x pin_y
@@ -33,3 +33,4 @@ foreach port {clk pclk} {
     $buffer setPlacementStatus PLACED
     utl::info FLW 90 "clock_root: ${port}_input_buffer at [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] um"
 }
+global_connect

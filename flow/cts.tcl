@@ -32,3 +32,7 @@ tee -file $cts_report -append -quiet {report_clock_skew -digits 3}
 tee -file $cts_report -append -quiet {report_checks -path_delay max -group_path_count 3 -format end -digits 3}
 tee -file $cts_report -append -quiet {report_checks -path_delay min -group_path_count 3 -format end -digits 3}
 puts [exec head -3 $cts_report]
+
+# Clock and repair buffers get their supplies here, as every later stage
+# expects.
+global_connect

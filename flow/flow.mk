@@ -36,8 +36,7 @@ PLACE_INPUTS     = $(FLOW_COMMON) flow/place.mk flow/global_place.tcl flow/scan_
 DETAIL_INPUTS    = $(FLOW_COMMON) flow/place.mk flow/padding.tcl
 CTS_INPUTS       = $(FLOW_COMMON) flow/cts.mk flow/cts.tcl flow/padding.tcl flow/pre_cts.tcl \
                    flow/clock_root.tcl
-GRT_INPUTS       = $(FLOW_COMMON) flow/route.mk flow/global_route.tcl flow/padding.tcl \
-                   flow/antenna.tcl
+GRT_INPUTS       = $(FLOW_COMMON) flow/route.mk flow/global_route.tcl flow/padding.tcl
 ROUTE_INPUTS     = $(FLOW_COMMON) flow/route.mk
 FINISH_INPUTS    = $(FLOW_COMMON) flow/route.mk
 
