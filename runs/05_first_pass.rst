@@ -10,7 +10,8 @@ through the clock tree and a full global route. Runs 9 and 10 are the
 committed flow from synthesis, with the chains stitched after global
 placement: run 9 with the first clock tree hook, run 10 with the clock input
 buffers and the scan controls left untimed in the flow. Run 10 then went on
-to GDS with the global route's overflow allowed. All ran at the slow corner
+toward GDS with the global route's overflow allowed, and run 11 repeated its
+clock tree with two fixes that a sign-off run on run 10's tree had found. All ran at the slow corner
 with eight to ten threads. The stages of run 10 before the clock tree were
 built while the constraints still timed the scan controls; the repair that
 they caused at placement stayed in the database.
@@ -62,6 +63,18 @@ tree and 1,139 hold buffers) reached 59,441 after ten iterations::
     congestion-10.rpt   run 8    17,823 after 10, 30,723 after 15, 30,702 after 25
     congestion-10.rpt   run 10   89,424 after 5, 59,441 after 10
 
+Most of the difference between the runs was the clock tree's double-spacing
+rule. Whenever a round ended with overflow, the router dropped the rule from
+a batch of clock nets and began another round, and run 10 spent over 40
+iterations that way. With the rule taken off all 633 nets before routing,
+run 10 ended its ten iterations in six minutes at 26,540::
+
+    met1            261250        177215           67.83%             6 /  1 / 8507
+    met2            301836        231776           76.79%             1 /  6 / 7600
+    met3            314963        211940           67.29%             6 /  1 / 8192
+    met4            202079        109075           53.98%             1 /  5 / 2241
+    Total          1080128        730006           67.59%            14 / 13 / 26540
+
 The congestion map of run 8 shows the overflow in the middle of the spine,
 under columns c1 to c3, where the four workers, the crossbar and the channel
 buffer meet, and on the tiles over the SRAMs next to the spine, where the
@@ -69,3 +82,43 @@ router pushes wires that the spine cannot hold. The channels themselves and
 the west end of the spine are clear. The spine holds 62.7% of its area in
 cells before repair and 67.7% after, above the plan's 60% for any region,
 because the channels carry only the macros' nets.
+
+5 Antennas
+==========
+
+On run 10's global route the stock antenna repair inserted 2,172 diodes and
+then rerouted their nets on one thread for more than half an hour without
+another line of output, after reporting nets it could not repair::
+
+    [WARNING GRT-0243] Unable to repair antennas on net with diodes.
+    [INFO GRT-0015] Inserted 2172 diodes.
+
+The run was stopped there, and the first pass now leaves antennas to the
+sign-off check.
+
+6 Sign-off on the clock tree
+============================
+
+A sign-off run of selected checks on run 10's clock-tree database
+(``--only``, six threads) gave these results. Checks that need routed wires
+stopped at extraction, which found no routed net.
+
+===========  ========================================================
+Check        Result on the clock-tree database of run 10
+===========  ========================================================
+gatesim      passes, 24 of 25 items (the 25th is its pending row)
+equiv        passes, scan controls at 0, ``scan_out`` not compared
+rtl          passes
+crossings    passes in both modes
+placement    passes
+macros       passes
+size         passes, 105,320 synthesized cells
+structure    ``clk`` and ``pclk`` each with two drivers
+grid         24,500 supply pins on no net
+===========  ========================================================
+
+Both failures came from the flow. The clock input buffers had moved each port
+onto a new net, so a netlist written from the database gave the port's name
+to the buffer's output as well, and the cells that the clock tree added had
+no supply connections. Run 11 moves the loads instead of the port and
+connects supplies after the tree.

@@ -24,4 +24,7 @@ Run    Commit      Stage reached   WNS      TNS     Hold    Overflow  DRC  Area 
 6      17c478d*    global route 5  0.000    0.000   0.104   79944     -    927338   ``04_channel_keepouts.rst``
 7      17c478d*    global route 5  0.000    0.000   0.129   47586     -    913040   ``04_channel_keepouts.rst``
 8      cd823ec     global route 5  0.000    0.000   0.117   45982     -    913535   ``04_channel_keepouts.rst``
+8      cd823ec     global route    -0.464   -4.705  0.046   30702     -    -        ``05_first_pass.rst``
+9      2e6e6a7*    clock tree      -1.642   -148.5  0.043   -         -    -        ``05_first_pass.rst``
+10     a25518d*    global route    -0.456   -0.456  0.045   26540     -    -        ``05_first_pass.rst``
 =====  ==========  ==============  =======  ======  ======  ========  ===  =======  ======================
