@@ -75,6 +75,16 @@ run 10 ended its ten iterations in six minutes at 26,540::
     met4            202079        109075           53.98%             1 /  5 / 2241
     Total          1080128        730006           67.59%            14 / 13 / 26540
 
+The congestion map of run 10 (``doc/tdec_congestion.png``, made by ``make
+congestion-image`` from the report of that route) shows the overflow in
+vertical stripes through the whole height of the spine, each below a channel,
+and in the tiles over the SRAMs on either side of each mouth. The nets that
+leave a channel, macro data and address nets of both rows, run vertically in
+the spine near the channel's x position to the logic that uses them, and the
+cells of the 120 um strips sit in the same place. The spine between channels
+and its west end are clear. Moving the consumers of each macro's data away
+from below its channel, or spreading those vertical runs, is the next step.
+
 The congestion map of run 8 shows the overflow in the middle of the spine,
 under columns c1 to c3, where the four workers, the crossbar and the channel
 buffer meet, and on the tiles over the SRAMs next to the spine, where the

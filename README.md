@@ -18,8 +18,13 @@ the spine.
 
 ## Status
 
-**Not signed off.** RTL is frozen (see below). The first full pass (run 10)
-STATUS_LINE
+**Not signed off.** RTL is frozen (see below). The first full pass reached
+the clock tree and a global route with scan chains stitched (runs 10 and 11),
+but the global route does not converge: the spine holds two thirds of its
+area in cells, and 26,540 of overflow remain after ten iterations. Detailed
+routing, GDS and the whole sign-off run have not been completed. A sign-off
+run of selected checks on run 10's clock-tree database passed gate-level
+simulation, equivalence, RTL checks, crossings, placement, macros and size.
 
 The table gives each target against the measured result. Bench figures come
 from `signoff run --only lock,design,bench,mutants,coverage` in the CI
@@ -44,8 +49,8 @@ at the slow corner.
 | WNS on `clk` after the clock tree | 0 | -0.456 ns (gating check of one unit gate) | run 10 |
 | Worst hold after the clock tree | 0 | +0.045 ns | run 10 |
 | Clock insertion at the registers | - | 6.0 to 7.5 ns | run 8, `scripts/clock_report.tcl` |
-| Global route overflow | 0 | ROUTE_OVERFLOW | run 10 |
-ROUTE_ROWS
+| Global route overflow | 0 | 26,540 after 10 iterations (usage 67.6%) | run 10 |
+| Gate-level simulation, equivalence, crossings | pass | pass on the clock-tree database | run 10, sign-off `--only` |
 
 RTL freeze is declared with this landing; the RTL has not changed since commit 2ac9d70. The scan-inserted netlist holds
 821,315 um2 of standard cells, and the specification's rule at 46% gives a
