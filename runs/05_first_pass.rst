@@ -131,4 +131,6 @@ Both failures came from the flow. The clock input buffers had moved each port
 onto a new net, so a netlist written from the database gave the port's name
 to the buffer's output as well, and the cells that the clock tree added had
 no supply connections. Run 11 moves the loads instead of the port and
-connects supplies after the tree.
+connects supplies after the tree. Its tree gave -0.455 ns and +0.045 ns, as
+run 10's, and its global route ended ten iterations at 26,465 of overflow
+(usage 67.7%), from where detailed routing started.

@@ -27,4 +27,5 @@ Run    Commit      Stage reached   WNS      TNS     Hold    Overflow  DRC  Area 
 8      cd823ec     global route    -0.464   -4.705  0.046   30702     -    -        ``05_first_pass.rst``
 9      2e6e6a7*    clock tree      -1.642   -148.5  0.043   -         -    -        ``05_first_pass.rst``
 10     a25518d*    global route    -0.456   -0.456  0.045   26540     -    -        ``05_first_pass.rst``
+11     bc1983e     global route    -0.455   -0.456  0.045   26465     -    -        ``05_first_pass.rst``
 =====  ==========  ==============  =======  ======  ======  ========  ===  =======  ======================

@@ -46,10 +46,10 @@ at the slow corner.
 | Metric loop slack at placement | 0.5 ns | 2.571 ns (maximum RC), 2.300 ns with the kit update | run 8, `scripts/loop_margin.tcl` |
 | Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch | run 10, `scripts/check_floorplan.tcl` |
 | Gated flops | 90% | 99.57% | run 2 placement, `scripts/gated_flops.tcl` |
-| WNS on `clk` after the clock tree | 0 | -0.456 ns (gating check of one unit gate) | run 10 |
-| Worst hold after the clock tree | 0 | +0.045 ns | run 10 |
+| WNS on `clk` after the clock tree | 0 | -0.455 ns (gating check of one unit gate) | run 11 |
+| Worst hold after the clock tree | 0 | +0.045 ns | run 11 |
 | Clock insertion at the registers | - | 6.0 to 7.5 ns | run 8, `scripts/clock_report.tcl` |
-| Global route overflow | 0 | 26,540 after 10 iterations (usage 67.6%) | run 10 |
+| Global route overflow | 0 | 26,465 after 10 iterations (usage 67.7%) | run 11 |
 | Gate-level simulation, equivalence, crossings | pass | pass on the clock-tree database | run 10, sign-off `--only` |
 
 RTL freeze is declared with this landing; the RTL has not changed since commit 2ac9d70. The scan-inserted netlist holds
