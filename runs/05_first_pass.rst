@@ -50,8 +50,18 @@ Root insertion at ``clk`` (ns)    1.29       1.29       buffered
 ================================  =========  =========  =========
 
 The remaining miss is the clock gating check of the channel buffer's unit
-gate, whose enable includes the synchronized core reset. That register sits
-at 7.2 ns of insertion and the gate at 1.7 ns, so the enable has 7 ns.
+gate. Its enable depends on ``car_valid`` through the demapper, and that
+input's 5.0 ns count from the mean clock arrival at the registers (6.66 ns),
+while the gate, near the root, is clocked at 2.29 ns::
+
+    6.664   clock network delay (propagated)
+    5.000   11.664 v input external delay
+            14.433   data arrival time at u_clkrst/u_chbuf_gate/u_cell/GATE
+    2.285   14.785   clock network delay (propagated)
+            -0.455   slack (VIOLATED)
+
+The input term of that enable is to be registered, which the RTL allows
+after freeze with this report as the reason.
 
 4 Global route
 ==============
