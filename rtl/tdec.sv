@@ -752,7 +752,10 @@ module tdec #(
 
   // A gate that serves a shared macro port opens for every user of that port
   assign front_enable  = car_valid | tm_req | demap_busy | tonemap_busy | combine_busy;
-  assign chbuf_enable  = chbuf_busy | front_enable | decoding | dec_release;
+  // The carrier input reaches the channel buffer only through the combiner,
+  // so its gate leaves out car_valid, an input that arrives too late for a
+  // gate this close to the clock root.
+  assign chbuf_enable  = chbuf_busy | combine_busy | decoding | dec_release;
   assign worker_enable = {4{decoding}};
   assign xbar_enable   = xbar_busy | decoding | nii_busy | out_clock_enable;
   assign out_enable    = out_clock_enable | blk_done;
