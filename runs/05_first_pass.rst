@@ -144,3 +144,31 @@ no supply connections. Run 11 moves the loads instead of the port and
 connects supplies after the tree. Its tree gave -0.455 ns and +0.045 ns, as
 run 10's, and its global route ended ten iterations at 26,465 of overflow
 (usage 67.7%), from where detailed routing started.
+
+7 Own figures on the clock tree
+===============================
+
+The own scripts ran on run 11's clock-tree database, at the typical corner
+for power, with parasitics estimated from the placement.
+
+==============================  ==========  =========================
+Figure                          Target      Run 11, after the tree
+==============================  ==========  =========================
+Gated flops                     90%         99.56%
+Idle against workload power     15%         1.64% (3.22 of 195.94 mW)
+Banned-family instances         5%          1,484 (1.27%)
+Utilization by the rule         46%         45.52%
+==============================  ==========  =========================
+
+Of the idle 3.22 mW, 2.80 mW is clock power in the tree up to the closed
+gates.
+
+8 Detailed routing
+==================
+
+Detailed routing of run 11 started from the overflowed global route. Its
+first pass stood at 40% after about 14 minutes, with 42,521 violations at
+30%, when this record was written, and it was not carried to the end. There
+is no routed database, GDS or whole sign-off run yet, so DRC, LVS, IR drop,
+routed timing, the chain shift on a routed netlist and the own figures on a
+routed database are not measured.

@@ -45,14 +45,19 @@ at the slow corner.
 | Utilization by the specification's rule | 46% | 45.24% (scan-inserted netlist) | run 10, `scripts/utilization.tcl` |
 | Metric loop slack at placement | 0.5 ns | 2.571 ns (maximum RC), 2.300 ns with the kit update | run 8, `scripts/loop_margin.tcl` |
 | Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch | run 10, `scripts/check_floorplan.tcl` |
-| Gated flops | 90% | 99.57% | run 2 placement, `scripts/gated_flops.tcl` |
+| Gated flops | 90% | 99.56% | run 11 clock tree, `scripts/gated_flops.tcl` |
+| Idle standard-cell power against the workload's | 15% | 1.64% (3.22 of 195.94 mW, typical corner, placement parasitics) | run 11 clock tree, `scripts/idle_power.tcl` |
+| Instances of the families the kit update bans | 5% (hold strategy revisited above) | 1,484 (1.27%) | run 11 clock tree, `scripts/banned_cells.tcl` |
 | WNS on `clk` after the clock tree | 0 | -0.455 ns (gating check of one unit gate) | run 11 |
 | Worst hold after the clock tree | 0 | +0.045 ns | run 11 |
 | Clock insertion at the registers | - | 6.0 to 7.5 ns | run 8, `scripts/clock_report.tcl` |
 | Global route overflow | 0 | 26,465 after 10 iterations (usage 67.7%) | run 11 |
 | Gate-level simulation, equivalence, crossings | pass | pass on the clock-tree database | run 10, sign-off `--only` |
 
-RTL freeze is declared with this landing; the RTL has not changed since commit 2ac9d70. The scan-inserted netlist holds
+RTL freeze is declared with this landing, on the RTL of commit 2ac9d70. One
+change has followed with a reason from a report: the channel buffer's gate
+enable no longer depends on `car_valid` (commit 3f77b1b, row `cts_gating` of
+`signoff/pending`); the layout runs predate it. The scan-inserted netlist holds
 821,315 um2 of standard cells, and the specification's rule at 46% gives a
 core of 2437.54 x 1901.28 um (aspect 1.28, spine 503.20 um, channels
 69.92 um). The flow sizes the core from the synthesized area with every flop
