@@ -93,16 +93,21 @@ Placement       ``ENABLE_DPO``                  0, since the placement improver
                                                 without it
 Legalizing      ``PRE_*_TCL``                   ``flow/padding.tcl``, one free
                                                 site beside every tie cell
+Clock tree      ``PRE_CTS_TCL``                 ``flow/pre_cts.tcl``: padding and
+                                                a clkbuf_16 at each clock pin
 Clock tree      ``SKIP_CTS_REPAIR_TIMING``,     1 and ``flow/cts.tcl``, which reads
                 ``POST_CTS_TCL``                the constraints again with the
                                                 tree built, then repairs
 Clock tree      ``HOLD_SLACK_MARGIN``           0.05 ns
 Routing         ``PRE_GLOBAL_ROUTE_TCL``        ``flow/global_route.tcl``: layer
                                                 adjustments 0.45, 0.35, 0.10 and
-                                                0.10 on met1 to met4
-Routing         ``POST_GLOBAL_ROUTE_TCL``       ``flow/antenna.tcl``, a second
-                                                antenna round with 30% margin
-Routing         detailed routing passes         30, set by
+                                                0.10 on met1 to met4, no spacing
+                                                rule on clock nets
+Routing         ``GLOBAL_ROUTE_ARGS``           ten iterations, overflow allowed
+                                                for the first pass
+Routing         ``SKIP_INCREMENTAL_REPAIR``,    1 and 1 for the first pass, which
+                ``SKIP_ANTENNA_REPAIR``         leaves repair to the ECO stage
+Routing         detailed routing passes         3, set by
                                                 ``DETAILED_ROUTE_END_ITERATION``
 ==============  ==============================  ==================================
 
