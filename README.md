@@ -21,14 +21,15 @@ the spine.
 **Not signed off.** RTL is frozen (see below). The first full pass reached
 the clock tree and a global route with scan chains stitched (runs 10 and 11),
 but the global route does not converge: the spine holds two thirds of its
-area in cells, and 26,540 of overflow remain after ten iterations. Detailed
-routing, GDS and the whole sign-off run have not been completed. A sign-off
+area in cells, and 26,465 of overflow remain after ten iterations. Detailed
+routing, GDS and the whole sign-off run have not been completed, so DRC,
+LVS, IR drop and routed timing are not measured. A sign-off
 run of selected checks on run 10's clock-tree database passed gate-level
 simulation, equivalence, RTL checks, crossings, placement, macros and size.
 
 The table gives each target against the measured result. Bench figures come
 from `signoff run --only lock,design,bench,mutants,coverage` in the CI
-rehearsal of commit 46c79e4 (RTL and bench equal to the frozen ones). Layout
+rehearsal of commit 3f77b1b. Layout
 figures come from the runs of `runs/runs.rst` named in the last column, all
 at the slow corner.
 
@@ -48,7 +49,7 @@ at the slow corner.
 | Gated flops | 90% | 99.56% | run 11 clock tree, `scripts/gated_flops.tcl` |
 | Idle standard-cell power against the workload's | 15% | 1.64% (3.22 of 195.94 mW, typical corner, placement parasitics) | run 11 clock tree, `scripts/idle_power.tcl` |
 | Instances of the families the kit update bans | 5% (hold strategy revisited above) | 1,484 (1.27%) | run 11 clock tree, `scripts/banned_cells.tcl` |
-| WNS on `clk` after the clock tree | 0 | -0.455 ns (gating check of one unit gate) | run 11 |
+| WNS on `clk` after the clock tree | 0 | -0.455 ns (gating check of one unit gate, since fixed in the RTL) | run 11 |
 | Worst hold after the clock tree | 0 | +0.045 ns | run 11 |
 | Clock insertion at the registers | - | 6.0 to 7.5 ns | run 8, `scripts/clock_report.tcl` |
 | Global route overflow | 0 | 26,465 after 10 iterations (usage 67.7%) | run 11 |
@@ -67,9 +68,9 @@ failing test.
 
 Open items, each with its figure in `signoff/pending`: routability (the
 spine holds two thirds of its area in cells, because the channels carry the
-macros' nets, and global routing does not converge), the gating check of the
-channel buffer's unit gate, the workers' placement by column, and every
-sign-off check that fails on the first pass. The specification's own turbo
+macros' nets, and global routing does not converge), a flow run with the
+gate-enable fix, the workers' placement by column, antennas, and every
+sign-off check that needs a routed database or GDS (`runs/05_first_pass.rst`). The specification's own turbo
 permutation, puncture patterns and channel interleaver stand in for those of
 IEEE 1901, which were not found, so decoding the standard's frames is open
 too.
