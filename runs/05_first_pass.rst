@@ -167,8 +167,11 @@ gates.
 ==================
 
 Detailed routing of run 11 started from the overflowed global route. Its
-first pass stood at 40% after about 14 minutes, with 42,521 violations at
-30%, when this record was written, and it was not carried to the end. There
+first pass stood at 80% after about 35 minutes, with 126,974 violations,
+when this record was written, and it was not carried to the end::
+
+    Completing 30% with 42521 violations.
+    Completing 80% with 126974 violations. There
 is no routed database, GDS or whole sign-off run yet, so DRC, LVS, IR drop,
 routed timing, the chain shift on a routed netlist and the own figures on a
 routed database are not measured.
