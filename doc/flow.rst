@@ -73,10 +73,13 @@ Floorplan       ``POST_FLOORPLAN_TCL``          ``flow/scan_replace.tcl``
 Floorplan       ``TAPCELL_TCL``, ``PDN_TCL``    ``flow/tapcell.tcl``,
                                                 ``flow/pdn.tcl``
 Floorplan       ``MAX_ROUTING_LAYER``           ``met4``, with met5 for the grid
-Floorplan       ``CHANNEL_OPEN_DEPTH``          120 um of each channel beside its
-                                                mouth open to logic, the rest of
-                                                the channels and margins kept
-                                                out (``runs/04_channel_keepouts.rst``)
+Floorplan       ``CHANNEL_OPEN_DEPTH``          0, so that the channels and
+                                                margins hold no logic
+                                                (``runs/06_routability.rst``)
+Floorplan       ``MOUTH_PLAZA_DEPTH``,          13.6 um and 20 um: a cell-free
+                ``MOUTH_PLAZA_SIDE``            plaza in the spine at each mouth,
+                                                20 um wider than the channel on
+                                                each side
 Placement       ``PLACE_DENSITY``               0.70, since the spine holds
                                                 about two thirds of its area
 Placement       ``BUFFER_PORTS_ARGS``           ``buf_4``, since the stock choice
@@ -100,15 +103,20 @@ Clock tree      ``SKIP_CTS_REPAIR_TIMING``,     1 and ``flow/cts.tcl``, which re
                                                 tree built, then repairs
 Clock tree      ``HOLD_SLACK_MARGIN``           0.05 ns
 Routing         ``PRE_GLOBAL_ROUTE_TCL``        ``flow/global_route.tcl``: layer
-                                                adjustments 0.45, 0.35, 0.10 and
-                                                0.10 on met1 to met4, no spacing
-                                                rule on clock nets
-Routing         ``GLOBAL_ROUTE_ARGS``           ten iterations, overflow allowed
-                                                for the first pass
-Routing         ``SKIP_INCREMENTAL_REPAIR``,    1 and 1 for the first pass, which
-                ``SKIP_ANTENNA_REPAIR``         leaves repair to the ECO stage
-Routing         detailed routing passes         3, set by
+                                                adjustment 0.2 on met1 to met4,
+                                                no spacing rule on clock nets
+Routing         ``GLOBAL_ROUTE_ARGS``           twelve iterations, overflow
+                                                allowed for the first pass
+Routing         ``SKIP_INCREMENTAL_REPAIR``     1, which leaves timing repair to
+                                                the ECO stage
+Routing         ``SKIP_ANTENNA_REPAIR``         1, since the repair at global
+                                                routing stalled
+Routing         antenna repair rounds           one after detailed routing, set
+                                                by ``MAX_REPAIR_ANTENNAS_ITER_DRT``
+Routing         detailed routing passes         10 at most, set by
                                                 ``DETAILED_ROUTE_END_ITERATION``
+Routing         ``ROUTE_THREADS``               14 threads from detailed routing
+                                                on, 8 before it
 ==============  ==============================  ==================================
 
 ORFS sources ``FOOTPRINT_TCL`` right after it makes the outline, so macros and
@@ -209,8 +217,11 @@ Each row moves inward from its 15 um margin until the macro's top edge lies
 0.8 um above a multiple of 6.9 um (the routing tile), a position that routed
 where others overflowed. Rows of cells keep 2.76 um from every macro, and rows
 that the halo leaves without a well tap are removed, which empties the west
-margin. Soft blockages 20 um deep cover both ends of every channel, so that the
-placer keeps the channel mouths light.
+margin. Soft blockages cover every channel and the margins, so the placer
+puts no logic there, and a plaza of 13.6 um at each mouth, 20 um wider than
+the channel on either side, keeps the first rows of the spine free for the
+nets that turn out of the channel. Repair and clock buffers may still be
+placed in these areas.
 
 4.2 Pins
 --------
@@ -222,13 +233,13 @@ Ports                                                Layer  Place
 ===================================================  =====  ============================
 ``car_*``                                            met3   west edge, along the spine
 ``dec_*``                                            met3   east edge, along the spine
-``pclk``, ``presetn``, ``apb_psel``,                 met2   south mouth of channel c0/c1
+``pclk``, ``presetn``, ``apb_psel``,                 met2   south end of channel c0/c1
 ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
 ``apb_pready``, ``apb_pslverr``
-``clk``, ``rst_n``, ``apb_pwdata``                   met2   south mouth of channel c1/c2
-``apb_prdata``                                       met2   south mouth of channel c2/c3
-``scan_en``, ``scan_mode``, ``scan_in``,             met2   south mouth of channel c3/c4
-``scan_out``
+``clk``, ``rst_n``, ``apb_pwdata[15:0]``             met2   south end of channel c1/c2
+``apb_pwdata[31:16]``                                met2   south end of channel c2/c3
+``scan_en``, ``scan_mode``, ``scan_in``              met2   south end of channel c3/c4
+``apb_prdata``, ``scan_out``                         met2   south end of the east channel
 ===================================================  =====  ============================
 
 4.3 Outline
@@ -271,16 +282,16 @@ Utilization                         45.91 %
 The floorplan then removes 472 flops that drive nothing, so the scan-inserted
 netlist fills 45.38 % of the core less macros.
 
-The outline is frozen at RTL freeze by copying ``CORE_AREA`` and ``DIE_AREA``
-from that report into ``flow/config.mk``, which the script then takes as
-given.
+The frozen RTL gives the outline of the README. Should a later netlist
+change the cell area, ``CORE_AREA`` and ``DIE_AREA`` are copied from that
+report into ``flow/floorplan.mk``, which the script then takes as given.
 
 5 Power grid
 ============
 
-The grid has met1 rails on every row, met4 straps of 1.6 um every 27.14 um over
-the rows, and met5 straps of 1.6 um across the whole die, which are the block's
-supply pins (``VDD``, ``VSS``). The SRAMs' ``vccd1`` and ``vssd1`` join the
+The grid has met1 rails on every row, met4 straps of 1.6 um over the rows with
+a pair every 54.28 um, and met5 straps of 1.6 um across the whole die, which
+are the block's supply pins (``VDD``, ``VSS``). The SRAMs' ``vccd1`` and ``vssd1`` join the
 same nets. A turned SRAM's ring runs on met4 parallel to met5, so a pair of
 met5 straps is laid over each pair of ring segments, found from the macros'
 pins, and the regular pairs every 27.2 um keep 3.2 um clear of them. Vias join
@@ -290,7 +301,8 @@ met1 to met4, met4 to met5 and the SRAM rings to met5.
 ======
 
 Every flop of the block is a scan flop on one of eight chains, which run from
-``scan_in[k]`` to ``scan_out[k]`` at the south mouth of channel c3/c4. The
+``scan_in[k]`` at the south end of channel c3/c4 to ``scan_out[k]`` at the
+south end of the east channel. The
 chains are stitched by location after global placement, so that the shift
 wiring follows the placed cells.
 
@@ -443,9 +455,10 @@ settings, and fails unless all of these hold:
   overlap,
 - channels of at least 60 um, an east channel of 60 um and a west margin of
   15 um,
-- no row inside a macro halo, and soft blockages over the channel mouths,
+- no row inside a macro halo, and soft blockages over the channels, margins
+  and mouth plazas,
 - every supply pin connected,
-- every signal pin on its edge, south pins within the channel mouths, and no
+- every signal pin on its edge, south pins within the channels, and no
   signal pin or wire above met4.
 
 8 Run time

@@ -5,6 +5,9 @@
 FLOW_WORK    ?= build/flow
 FLOW_CONFIG  ?= flow/config.mk
 FLOW_THREADS ?= 8
+# Detailed routing and the stages after it run on more threads. Results
+# repeat exactly only at the same counts.
+ROUTE_THREADS ?= 14
 DESIGN_JSON  ?= design.json
 
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/tdec/base
@@ -37,8 +40,8 @@ DETAIL_INPUTS    = $(FLOW_COMMON) flow/place.mk flow/padding.tcl
 CTS_INPUTS       = $(FLOW_COMMON) flow/cts.mk flow/cts.tcl flow/padding.tcl flow/pre_cts.tcl \
                    flow/clock_root.tcl
 GRT_INPUTS       = $(FLOW_COMMON) flow/route.mk flow/global_route.tcl flow/padding.tcl
-ROUTE_INPUTS     = $(FLOW_COMMON) flow/route.mk
-FINISH_INPUTS    = $(FLOW_COMMON) flow/route.mk
+ROUTE_INPUTS     = $(FLOW_COMMON) flow/route.mk flow/detail_route.mk
+FINISH_INPUTS    = $(FLOW_COMMON) flow/route.mk flow/detail_route.mk
 
 # A stage runs again only when the content of its inputs, the tools or the
 # database of the stage before it has changed. Each stamp holds the hash that
@@ -92,10 +95,10 @@ grt: cts
 	$(call flow_stage,grt,$(GRT_INPUTS),4_cts.odb,5_1_grt.odb,do-5_1_grt)
 
 route: grt
-	$(call flow_stage,route,$(ROUTE_INPUTS),5_1_grt.odb,5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call flow_stage,route,$(ROUTE_INPUTS),5_1_grt.odb,5_route.odb,NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 finish: route
-	$(call flow_stage,finish,$(FINISH_INPUTS),5_route.odb,6_final.gds,do-finish do-gds)
+	$(call flow_stage,finish,$(FINISH_INPUTS),5_route.odb,6_final.gds,NUM_CORES=$(ROUTE_THREADS) do-finish do-gds)
 
 # ------------------------------------------------------------------------------
 # Reports and checks

@@ -5,11 +5,12 @@
 source $::env(TDEC_FLOW_DIR)/padding.tcl
 
 # Capacity held back for the detailed router on each layer. Set here and not
-# at floorplan, because the placer would read it and inflate the cells.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# at floorplan, because the placer would read it and inflate the cells. The
+# kit's own 0.2 left 58% less overflow than 0.45, 0.35, 0.1 and 0.1 on the
+# same tree (runs 12 and 13).
+foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0.2
+}
 
 # The tree's clock nets carry a double-spacing rule. Where a round of global
 # routing ends with overflow, the router drops that rule from some of them

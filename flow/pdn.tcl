@@ -28,7 +28,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # met4 straps stay over the rows, since the macros obstruct met4.
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
-add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
+
+# Each met4 strap stacks vias down to every rail and so takes four met2
+# tracks over the full height. At a pair every 27.14 um the straps held back
+# a sixth of met2, and the channel mouths overflowed (run 12). A pair every
+# 54.28 um still puts both nets in every channel, and the rails between two
+# straps drop a few microvolts.
+add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 54.28 -offset 13.57
 
 # ------------------------------------------------------------------------------
 # Straps over the SRAM rings

@@ -11,7 +11,9 @@ ns on ``clk``, areas are standard-cell areas in um2 (run 1 before the
 placer's buffers, run 2 with them), and a dash marks a figure
 that the stage does not give. An asterisk marks a run whose RTL lay between
 that commit and the next, and "global route 5" a short global route of five
-extra iterations.
+extra iterations. From run 12 on, WNS, TNS and hold are the flow's figures
+after the clock tree, where the hold figure covers the fast corner too, and
+run 17 is left out, since its router settings made its overflow meaningless.
 
 =====  ==========  ==============  =======  ======  ======  ========  ===  =======  ======================
 Run    Commit      Stage reached   WNS      TNS     Hold    Overflow  DRC  Area     Record
@@ -28,4 +30,13 @@ Run    Commit      Stage reached   WNS      TNS     Hold    Overflow  DRC  Area 
 9      2e6e6a7*    clock tree      -1.642   -148.5  0.043   -         -    -        ``05_first_pass.rst``
 10     a25518d*    global route    -0.456   -0.456  0.045   26540     -    -        ``05_first_pass.rst``
 11     bc1983e     global route    -0.455   -0.456  0.045   26465     -    -        ``05_first_pass.rst``
+12     e161e11     global route    0.000    0.000   -0.060  26017     -    -        ``06_routability.rst``
+13     e161e11*    global route    0.000    0.000   -0.060  10896     -    -        ``06_routability.rst``
+14     e161e11*    global route    -0.405   -2.841  0.046   54046     -    -        ``06_routability.rst``
+15     e161e11*    global route    0.000    0.000   -0.060  32238     -    -        ``06_routability.rst``
+16     e161e11*    global route    0.000    0.000   0.046   39285     -    -        ``06_routability.rst``
+18     e161e11*    global route    -1.501   -7.811  0.044   10170     -    -        ``06_routability.rst``
+19     e161e11*    global route    -0.083   -0.122  0.045   9243      -    -        ``06_routability.rst``
+20     e161e11*    global route    -0.699   -1.028  0.047   6893      -    -        ``06_routability.rst``
+21     e161e11*    global route    0.000    0.000   -0.080  7583      -    -        ``06_routability.rst``
 =====  ==========  ==============  =======  ======  ======  ========  ===  =======  ======================

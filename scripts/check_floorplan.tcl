@@ -209,6 +209,7 @@ if {$previous_east ne ""} {
     check [expr {$width >= [dict get $settings EAST_CHANNEL_WIDTH] - 0.5}] \
         [format "east channel %.2f um" $width]
 }
+set south_entries [concat $mouths $previous_east $core_x1]
 
 set overlaps 0
 foreach inst $macros {
@@ -348,7 +349,7 @@ foreach bterm [$block getBTerms] {
         }
         if {$side eq "south"} {
             set inside 0
-            foreach {mouth_x0 mouth_x1} $mouths {
+            foreach {mouth_x0 mouth_x1} $south_entries {
                 if {$x > $mouth_x0 && $x < $mouth_x1} {
                     set inside 1
                 }
@@ -363,7 +364,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 check [expr {[llength $misplaced] == 0}] "signal pins on their edges ([llength $misplaced] off: [lrange $misplaced 0 7])"
-check [expr {[llength $outside_mouths] == 0}] "south pins within channel mouths ([llength $outside_mouths] outside)"
+check [expr {[llength $outside_mouths] == 0}] "south pins within channels ([llength $outside_mouths] outside)"
 check [expr {[llength $high_pins] == 0}] "signal pins at or below [dict get $settings MAX_ROUTING_LAYER]"
 
 check [expr {[dict get $settings MIN_ROUTING_LAYER] eq "met1" && [dict get $settings MAX_ROUTING_LAYER] eq "met4"}] \
