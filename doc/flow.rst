@@ -111,9 +111,11 @@ Routing         ``SKIP_INCREMENTAL_REPAIR``     1, which leaves timing repair to
                                                 the ECO stage
 Routing         ``SKIP_ANTENNA_REPAIR``         1, since the repair at global
                                                 routing stalled
-Routing         antenna repair rounds           one after detailed routing, set
-                                                by ``MAX_REPAIR_ANTENNAS_ITER_DRT``
-Routing         detailed routing passes         10 at most, set by
+Routing         antenna repair after routing    none in the first routed pass,
+                                                which leaves antennas to
+                                                sign-off
+                                                (``SKIP_ANTENNA_REPAIR_POST_DRT``)
+Routing         detailed routing passes         3, set by
                                                 ``DETAILED_ROUTE_END_ITERATION``
 Routing         ``ROUTE_THREADS``               14 threads from detailed routing
                                                 on, 8 before it
