@@ -143,4 +143,43 @@ and was stopped. Antennas are now repaired after detailed routing.
 9 Detailed routing
 ==================
 
-To be completed with the routed pass of run 19.
+Run 19 went on to detailed routing at 14 threads from its global route,
+with the overflow left in place. Each pass took half an hour and removed
+few violations::
+
+    pass 0   242,032 violations   30 min
+    pass 1   233,372              33 min
+    pass 2   225,565              34 min
+
+The violations of pass 2 are mostly shorts and spacing on met1::
+
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Metal Spacing        0  29601      0   9545      0   3897      0   1056
+    Short                0 137825    111  33753      4   7436      3   1637
+
+Three quarters of them lie on met1, where the global router, with the
+kit's adjustment of 0.2, saw 59.4% usage and 3,334 of overflow. Pin access
+through mcon to met1 takes more of that layer in the spine than the
+adjustment holds back, so the drop from 26,017 to 9,243 in sections 2 to 5
+overstates the gain on met1. The met2 gain of the sparser grid is real
+capacity. A route of this density does not clean up in passes, and the
+placement has to give the router room first.
+
+The end iteration of 3 gives four passes, not three. Pass 3 covered a
+fifth of the die in its first 13 minutes and had not finished when this
+record was written, so there is no routed database, GDS or whole sign-off
+run from this pass.
+
+10 Next steps
+=============
+
+* Lower the cell density of the spine: a tree of clkbuf_4 and clkbuf_8
+  (section 6) frees about 35,000 um2, once the two unit-gate enables are
+  given their own margin (section 7).
+* Judge each placement at global route with a met1 adjustment that matches
+  the detailed router's use of met1, and rerun runs 19 to 21 so.
+* Place the workers under their own columns (R8), so that each worker's
+  macro nets leave by its own mouth.
+* Try the placer's routability mode again on the current floorplan. A run
+  with it and the smaller clock buffers was stopped before its global
+  route to free the cores for detailed routing.

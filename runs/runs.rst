@@ -14,29 +14,32 @@ that commit and the next, and "global route 5" a short global route of five
 extra iterations. From run 12 on, WNS, TNS and hold are the flow's figures
 after the clock tree, where the hold figure covers the fast corner too, and
 run 17 is left out, since its router settings made its overflow meaningless.
+"detail route 3" gives the router's violations after three passes of
+detailed routing in the DRC column.
 
-=====  ==========  ==============  =======  ======  ======  ========  ===  =======  ======================
-Run    Commit      Stage reached   WNS      TNS     Hold    Overflow  DRC  Area     Record
-=====  ==========  ==============  =======  ======  ======  ========  ===  =======  ======================
-1      20d3d22     global place    0.000    0.000   0.056   -         -    893187   ``01_trial_netlist.rst``
-2      c766421     global place    0.000    0.000   0.086   -         -    981225   ``01_trial_netlist.rst``
-3      768bbba     global place    -0.475   -0.859  0.098   -         -    -        ``01_trial_netlist.rst``
-4      c766421     detail place    0.000    0.000   -       -         -    -        ``01_trial_netlist.rst``
-5      c766421     global route    -7.804   -       -       175163    -    -        ``03_trial_route.rst``
-6      17c478d*    global route 5  0.000    0.000   0.104   79944     -    927338   ``04_channel_keepouts.rst``
-7      17c478d*    global route 5  0.000    0.000   0.129   47586     -    913040   ``04_channel_keepouts.rst``
-8      cd823ec     global route 5  0.000    0.000   0.117   45982     -    913535   ``04_channel_keepouts.rst``
-8      cd823ec     global route    -0.464   -4.705  0.046   30702     -    -        ``05_first_pass.rst``
-9      2e6e6a7*    clock tree      -1.642   -148.5  0.043   -         -    -        ``05_first_pass.rst``
-10     a25518d*    global route    -0.456   -0.456  0.045   26540     -    -        ``05_first_pass.rst``
-11     bc1983e     global route    -0.455   -0.456  0.045   26465     -    -        ``05_first_pass.rst``
-12     e161e11     global route    0.000    0.000   -0.060  26017     -    -        ``06_routability.rst``
-13     e161e11*    global route    0.000    0.000   -0.060  10896     -    -        ``06_routability.rst``
-14     e161e11*    global route    -0.405   -2.841  0.046   54046     -    -        ``06_routability.rst``
-15     e161e11*    global route    0.000    0.000   -0.060  32238     -    -        ``06_routability.rst``
-16     e161e11*    global route    0.000    0.000   0.046   39285     -    -        ``06_routability.rst``
-18     e161e11*    global route    -1.501   -7.811  0.044   10170     -    -        ``06_routability.rst``
-19     e161e11*    global route    -0.083   -0.122  0.045   9243      -    -        ``06_routability.rst``
-20     e161e11*    global route    -0.699   -1.028  0.047   6893      -    -        ``06_routability.rst``
-21     e161e11*    global route    0.000    0.000   -0.080  7583      -    -        ``06_routability.rst``
-=====  ==========  ==============  =======  ======  ======  ========  ===  =======  ======================
+=====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
+Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area    Record
+=====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
+1      20d3d22   global place    0.000   0.000   0.056   -         -       893187  ``01_trial_netlist.rst``
+2      c766421   global place    0.000   0.000   0.086   -         -       981225  ``01_trial_netlist.rst``
+3      768bbba   global place    -0.475  -0.859  0.098   -         -       -       ``01_trial_netlist.rst``
+4      c766421   detail place    0.000   0.000   -       -         -       -       ``01_trial_netlist.rst``
+5      c766421   global route    -7.804  -       -       175163    -       -       ``03_trial_route.rst``
+6      17c478d*  global route 5  0.000   0.000   0.104   79944     -       927338  ``04_channel_keepouts.rst``
+7      17c478d*  global route 5  0.000   0.000   0.129   47586     -       913040  ``04_channel_keepouts.rst``
+8      cd823ec   global route 5  0.000   0.000   0.117   45982     -       913535  ``04_channel_keepouts.rst``
+8      cd823ec   global route    -0.464  -4.705  0.046   30702     -       -       ``05_first_pass.rst``
+9      2e6e6a7*  clock tree      -1.642  -148.5  0.043   -         -       -       ``05_first_pass.rst``
+10     a25518d*  global route    -0.456  -0.456  0.045   26540     -       -       ``05_first_pass.rst``
+11     bc1983e   global route    -0.455  -0.456  0.045   26465     -       -       ``05_first_pass.rst``
+12     e161e11   global route    0.000   0.000   -0.060  26017     -       -       ``06_routability.rst``
+13     e161e11*  global route    0.000   0.000   -0.060  10896     -       -       ``06_routability.rst``
+14     e161e11*  global route    -0.405  -2.841  0.046   54046     -       -       ``06_routability.rst``
+15     e161e11*  global route    0.000   0.000   -0.060  32238     -       -       ``06_routability.rst``
+16     e161e11*  global route    0.000   0.000   0.046   39285     -       -       ``06_routability.rst``
+18     e161e11*  global route    -1.501  -7.811  0.044   10170     -       -       ``06_routability.rst``
+19     e161e11*  global route    -0.083  -0.122  0.045   9243      -       -       ``06_routability.rst``
+19     d7ef4a0   detail route 3  -       -       -       9243      225565  -       ``06_routability.rst``
+20     e161e11*  global route    -0.699  -1.028  0.047   6893      -       -       ``06_routability.rst``
+21     e161e11*  global route    0.000   0.000   -0.080  7583      -       -       ``06_routability.rst``
+=====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================

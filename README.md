@@ -11,25 +11,30 @@ block over APB3. The block is hardened flat in sky130hd at 80 MHz with ten
 
 ![Placed design, cells coloured by unit](doc/tdec_placed.png)
 
-The picture shows run 10 after global placement with its scan chains: two
-rows of five SRAMs turned by 90 degrees, the logic spine between them, and
-the channels between the columns, which are kept free of logic except beside
-the spine.
+The picture shows run 19 after global placement, cells coloured by unit:
+two rows of five SRAMs turned by 90 degrees, the logic spine between them
+with the four workers as the largest areas, and the channels between the
+columns, which carry routing only.
 
 ## Status
 
-**Not signed off.** RTL is frozen (see below). The first full pass reached
-the clock tree and a global route with scan chains stitched (runs 10 and 11),
-but the global route does not converge: the spine holds two thirds of its
-area in cells, and 26,465 of overflow remain after ten iterations. Detailed
-routing, GDS and the whole sign-off run have not been completed, so DRC,
-LVS, IR drop and routed timing are not measured. A sign-off
-run of selected checks on run 10's clock-tree database passed gate-level
+**Not signed off.** RTL is frozen (see below). The first full pass now runs
+the committed flow through detailed routing (run 19, commit d7ef4a0), but
+global routing still ends with 9,243 of overflow, down from 26,017 on the
+same netlist (run 12), and three passes of detailed routing left 225,565
+violations, three quarters of them shorts and spacing on met1. Much of the
+drop in overflow came from a smaller reserve on met1 in the global router,
+which the detailed router does not confirm. The overflow lies in the spine, where 66% of the area holds
+netlist cells and 71% with the clock tree and repair buffers, below the
+mouths of channels c0/c1 and c1/c2 and around the channel buffer and
+crossbar. No GDS has been streamed and no whole sign-off run made, so DRC,
+LVS, IR drop and routed timing are not measured. A sign-off run of
+selected checks on run 10's clock-tree database passed gate-level
 simulation, equivalence, RTL checks, crossings, placement, macros and size.
 
 The table gives each target against the measured result. Bench figures come
 from `signoff run --only lock,design,bench,mutants,coverage` in the CI
-rehearsal of commit 3f77b1b. Layout
+rehearsal of commit d7ef4a0. Layout
 figures come from the runs of `runs/runs.rst` named in the last column, all
 at the slow corner.
 
@@ -42,23 +47,24 @@ at the slow corner.
 | Line and branch coverage | 90% | passes (3 of 3 items) | sign-off `coverage` |
 | No unknown output after reset, and after a cap-1 block from unknown memories | none | none | `tests/xprop_reset.sh` |
 | Synthesized cells | 120,000 (1.5 x 80,000) | 105,320 | run 10, sign-off `size` |
-| Placed cells | about 40,000 (estimate) | 117,352 after the clock tree | run 10 |
+| Placed cells | about 40,000 (estimate) | 117,570 after the clock tree | run 19 |
 | Utilization by the specification's rule | 46% | 45.24% (scan-inserted netlist) | run 10, `scripts/utilization.tcl` |
 | Metric loop slack at placement | 0.5 ns | 2.571 ns (maximum RC), 2.300 ns with the kit update | run 8, `scripts/loop_margin.tcl` |
-| Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch | run 10, `scripts/check_floorplan.tcl` |
+| Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch | run 19, `scripts/check_floorplan.tcl` |
 | Gated flops | 90% | 99.56% | run 11 clock tree, `scripts/gated_flops.tcl` |
 | Idle standard-cell power against the workload's | 15% | 1.64% (3.22 of 195.94 mW, typical corner, placement parasitics) | run 11 clock tree, `scripts/idle_power.tcl` |
 | Instances of the families the kit update bans | 5% (hold strategy revisited above) | 1,484 (1.27%) | run 11 clock tree, `scripts/banned_cells.tcl` |
-| WNS on `clk` after the clock tree | 0 | -0.455 ns (gating check of one unit gate, since fixed in the RTL) | run 11 |
-| Worst hold after the clock tree | 0 | +0.045 ns | run 11 |
+| WNS on `clk` after the clock tree | 0 | -0.083 ns (enable of the channel buffer's unit gate) | run 19 |
+| Worst hold after the clock tree | 0 | +0.045 ns (slow corner), -0.060 ns at the fast corner in run 12 | runs 19 and 12 |
 | Clock insertion at the registers | - | 6.0 to 7.5 ns | run 8, `scripts/clock_report.tcl` |
-| Global route overflow | 0 | 26,465 after 10 iterations (usage 67.7%) | run 11 |
+| Global route overflow | 0 | 9,243 after 12 iterations (usage 60.7%) | run 19 |
+| Detailed routing violations | 0 | 225,565 after three passes | run 19 |
 | Gate-level simulation, equivalence, crossings | pass | pass on the clock-tree database | run 10, sign-off `--only` |
 
 RTL freeze is declared with this landing, on the RTL of commit 2ac9d70. One
 change has followed with a reason from a report: the channel buffer's gate
 enable no longer depends on `car_valid` (commit 3f77b1b, row `cts_gating` of
-`signoff/pending`); the layout runs predate it. The scan-inserted netlist holds
+`signoff/pending`); runs 12 on include it. The scan-inserted netlist holds
 821,315 um2 of standard cells, and the specification's rule at 46% gives a
 core of 2437.54 x 1901.28 um (aspect 1.28, spine 503.20 um, channels
 69.92 um). The flow sizes the core from the synthesized area with every flop
@@ -66,11 +72,11 @@ counted as a scan flop and builds 2437.54 x 1912.16 um, 45.24% by the rule.
 From here on an RTL change needs a reason from a report, a review or a
 failing test.
 
-Open items, each with its figure in `signoff/pending`: routability (the
-spine holds two thirds of its area in cells, because the channels carry the
-macros' nets, and global routing does not converge), a flow run with the
-gate-enable fix, the workers' placement by column, antennas, and every
-sign-off check that needs a routed database or GDS (`runs/05_first_pass.rst`). The specification's own turbo
+Open items, each with its figure in `signoff/pending`: routability (global
+routing does not converge and detailed routing does not clean up, see
+`runs/06_routability.rst`), the unit-gate enables after the tree, the
+workers' placement by column, antennas, and every sign-off check that needs
+a clean routed database or GDS. The specification's own turbo
 permutation, puncture patterns and channel interleaver stand in for those of
 IEEE 1901, which were not found, so decoding the standard's frames is open
 too.
