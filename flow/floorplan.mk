@@ -17,10 +17,8 @@ export CHANNEL_WIDTH_PLAN      = 70
 export CHANNEL_WIDTH_MIN       = 60
 export EAST_CHANNEL_WIDTH      = 60
 export EDGE_MARGIN             = 15
-export CHANNEL_OPEN_DEPTH      = 0
+export CHANNEL_OPEN_DEPTH      = 120
 export CHANNEL_MOUTH_DEPTH     = 20
-export MOUTH_PLAZA_DEPTH       = 13.6
-export MOUTH_PLAZA_SIDE        = 20
 export MACRO_HALO              = 2.76
 
 export MIN_ROUTING_LAYER     = met1

@@ -5,10 +5,12 @@
 source $::env(TDEC_FLOW_DIR)/padding.tcl
 
 # Capacity held back for the detailed router on each layer. Set here and not
-# at floorplan, because the placer would read it and inflate the cells. The
-# kit's own 0.2 left 58% less overflow than 0.45, 0.35, 0.1 and 0.1 on the
-# same tree (runs 12 and 13).
-foreach layer {met1 met2 met3 met4} {
+# at floorplan, because the placer would read it and inflate the cells. With
+# the kit's 0.2 on met1 the global route of run 19 looked half as congested,
+# and detailed routing then found three quarters of its violations on met1,
+# where pin access takes more than 0.2 of the tracks.
+set_global_routing_layer_adjustment met1 0.45
+foreach layer {met2 met3 met4} {
     set_global_routing_layer_adjustment $layer 0.2
 }
 

@@ -113,19 +113,6 @@ foreach x0 $channel_x0 x1 $channel_x1 {
     soft_blockage $block $dbu $x0 [expr {$north_y + $mouth_depth + $open_depth}] $x1 $core_y1
 }
 
-# Over a hundred macro and port nets leave each mouth and turn into the
-# spine within its first rows, where the cells' own pins compete for the
-# same tracks. A cell-free plaza at each mouth, wider than the channel, gives
-# them room to turn (run 15 overflowed there).
-set plaza_depth $::env(MOUTH_PLAZA_DEPTH)
-set plaza_side  $::env(MOUTH_PLAZA_SIDE)
-foreach x0 $channel_x0 x1 $channel_x1 {
-    set x0 [expr {max($core_x0, $x0 - $plaza_side)}]
-    set x1 [expr {min($core_x1, $x1 + $plaza_side)}]
-    soft_blockage $block $dbu $x0 $south_top $x1 [expr {$south_top + $plaza_depth}]
-    soft_blockage $block $dbu $x0 [expr {$north_y - $plaza_depth}] $x1 $north_y
-}
-
 set west_x [lindex $column_x 0]
 soft_blockage $block $dbu $core_x0 $core_y0 $west_x $south_top
 soft_blockage $block $dbu $core_x0 $north_y $west_x $core_y1

@@ -61,18 +61,15 @@ place_spread [ports_matching $block {dec_*}] met3 east $die_x1 $spine_low $spine
 # South channel mouths
 # ------------------------------------------------------------------------------
 
-# APB, scan, clocks and resets come in through the channels from the south
-# edge. Each inner channel already carries about 110 macro nets through its
-# mouth and the east channel 70, so the ports are shared out to even the
-# load. The core clock enters between c1 and c2.
+# APB, scan, clocks and resets come in through the mouths of the four inner
+# channels. The core clock enters between c1 and c2.
 set mouth_groups {
     {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pready apb_pslverr}
-    {clk rst_n {apb_pwdata\[[0-9]\]} {apb_pwdata\[1[0-5]\]}}
-    {{apb_pwdata\[1[6-9]\]} {apb_pwdata\[2[0-9]\]} {apb_pwdata\[3[01]\]}}
-    {scan_en scan_mode scan_in*}
-    {apb_prdata* scan_out*}
+    {clk rst_n apb_pwdata*}
+    {apb_prdata*}
+    {scan_en scan_mode scan_in* scan_out*}
 }
-foreach patterns $mouth_groups x0 $channel_x0 x1 $channel_x1 {
+foreach patterns $mouth_groups x0 [lrange $channel_x0 0 3] x1 [lrange $channel_x1 0 3] {
     place_spread [ports_matching $block $patterns] met2 south 0 \
         [expr {$x0 + $pin_keepout}] [expr {$x1 - $pin_keepout}] 0.46 0.23
 }
