@@ -73,13 +73,11 @@ Floorplan       ``POST_FLOORPLAN_TCL``          ``flow/scan_replace.tcl``
 Floorplan       ``TAPCELL_TCL``, ``PDN_TCL``    ``flow/tapcell.tcl``,
                                                 ``flow/pdn.tcl``
 Floorplan       ``MAX_ROUTING_LAYER``           ``met4``, with met5 for the grid
-Floorplan       ``CHANNEL_OPEN_DEPTH``          0, so that the channels and
-                                                margins hold no logic
-                                                (``runs/06_routability.rst``)
-Floorplan       ``MOUTH_PLAZA_DEPTH``,          13.6 um and 20 um: a cell-free
-                ``MOUTH_PLAZA_SIDE``            plaza in the spine at each mouth,
-                                                20 um wider than the channel on
-                                                each side
+Floorplan       ``CHANNEL_OPEN_DEPTH``          120 um of each channel beside its
+                                                mouth open to logic, the rest of
+                                                the channels and margins kept
+                                                out (``runs/04_channel_keepouts.rst``,
+                                                ``runs/06_routability.rst``)
 Placement       ``PLACE_DENSITY``               0.70, since the spine holds
                                                 about two thirds of its area
 Placement       ``BUFFER_PORTS_ARGS``           ``buf_4``, since the stock choice
@@ -103,8 +101,9 @@ Clock tree      ``SKIP_CTS_REPAIR_TIMING``,     1 and ``flow/cts.tcl``, which re
                                                 tree built, then repairs
 Clock tree      ``HOLD_SLACK_MARGIN``           0.05 ns
 Routing         ``PRE_GLOBAL_ROUTE_TCL``        ``flow/global_route.tcl``: layer
-                                                adjustment 0.2 on met1 to met4,
-                                                no spacing rule on clock nets
+                                                adjustments 0.45 on met1 and 0.2
+                                                on met2 to met4, no spacing rule
+                                                on clock nets
 Routing         ``GLOBAL_ROUTE_ARGS``           twelve iterations, overflow
                                                 allowed for the first pass
 Routing         ``SKIP_INCREMENTAL_REPAIR``     1, which leaves timing repair to
@@ -219,11 +218,10 @@ Each row moves inward from its 15 um margin until the macro's top edge lies
 0.8 um above a multiple of 6.9 um (the routing tile), a position that routed
 where others overflowed. Rows of cells keep 2.76 um from every macro, and rows
 that the halo leaves without a well tap are removed, which empties the west
-margin. Soft blockages cover every channel and the margins, so the placer
-puts no logic there, and a plaza of 13.6 um at each mouth, 20 um wider than
-the channel on either side, keeps the first rows of the spine free for the
-nets that turn out of the channel. Repair and clock buffers may still be
-placed in these areas.
+margin. Soft blockages cover the channels and margins, except a strip of
+120 um in each channel that begins 20 um from its mouth, so the placer keeps
+logic in the spine and next to it. Repair and clock buffers may still be
+placed in the blocked areas.
 
 4.2 Pins
 --------
@@ -235,13 +233,13 @@ Ports                                                Layer  Place
 ===================================================  =====  ============================
 ``car_*``                                            met3   west edge, along the spine
 ``dec_*``                                            met3   east edge, along the spine
-``pclk``, ``presetn``, ``apb_psel``,                 met2   south end of channel c0/c1
+``pclk``, ``presetn``, ``apb_psel``,                 met2   south mouth of channel c0/c1
 ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
 ``apb_pready``, ``apb_pslverr``
-``clk``, ``rst_n``, ``apb_pwdata[15:0]``             met2   south end of channel c1/c2
-``apb_pwdata[31:16]``                                met2   south end of channel c2/c3
-``scan_en``, ``scan_mode``, ``scan_in``              met2   south end of channel c3/c4
-``apb_prdata``, ``scan_out``                         met2   south end of the east channel
+``clk``, ``rst_n``, ``apb_pwdata``                   met2   south mouth of channel c1/c2
+``apb_prdata``                                       met2   south mouth of channel c2/c3
+``scan_en``, ``scan_mode``, ``scan_in``,             met2   south mouth of channel c3/c4
+``scan_out``
 ===================================================  =====  ============================
 
 4.3 Outline
@@ -303,8 +301,7 @@ met1 to met4, met4 to met5 and the SRAM rings to met5.
 ======
 
 Every flop of the block is a scan flop on one of eight chains, which run from
-``scan_in[k]`` at the south end of channel c3/c4 to ``scan_out[k]`` at the
-south end of the east channel. The
+``scan_in[k]`` to ``scan_out[k]`` at the south mouth of channel c3/c4. The
 chains are stitched by location after global placement, so that the shift
 wiring follows the placed cells.
 
@@ -457,8 +454,8 @@ settings, and fails unless all of these hold:
   overlap,
 - channels of at least 60 um, an east channel of 60 um and a west margin of
   15 um,
-- no row inside a macro halo, and soft blockages over the channels, margins
-  and mouth plazas,
+- no row inside a macro halo, and soft blockages over the channels and
+  margins,
 - every supply pin connected,
 - every signal pin on its edge, south pins within the channels, and no
   signal pin or wire above met4.

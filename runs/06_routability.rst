@@ -29,7 +29,9 @@ Run    Change                                                        Overflow  U
 21     run 15's placement, tree of clkbuf_4 and clkbuf_8 only        7,583     57.3%
 =====  ============================================================  ========  =====
 
-Run 19 holds the committed settings and went on to detailed routing.
+Run 19 held the settings of commit 04e5c9b and went on to detailed
+routing. Section 10 shows why its channel and port settings were then taken
+back.
 
 2 Layer adjustments
 ===================
@@ -42,6 +44,9 @@ four layers left 58% less overflow for a demand that rose by 0.5%::
     met2   301836   232926   77.17%   1 / 7 / 7798
     met1   395348   237608   60.10%   5 / 1 / 2646     (run 13)
     met2   376459   264735   70.32%   1 / 7 / 4872
+
+Sections 9 and 10 show that the detailed router does not bear this out on
+met1.
 
 3 Cell count
 ============
@@ -72,6 +77,7 @@ SRAMs. Global routes of the same tree alone gave::
 
 so the flow now stops after twelve.
 
+
 5 Channel mouths
 ================
 
@@ -94,9 +100,9 @@ aimed there:
 None of them moved the total. Runs 18 and 19 ended at 10,170 and 9,243,
 against 8,709 for run 15's placement at the same iterations, and the spine
 now holds 66.2% of its area in netlist cells and 71.3% with the flow's
-buffers (run 19), against 63.0% and 68.0% before. The committed flow keeps
-the three, since the maps of runs 18 and 19 no longer show overflow inside
-the channels. What remains lies in the spine: in bands through its height
+buffers (run 19), against 63.0% and 68.0% before. Commit 04e5c9b kept the
+three, since the maps of runs 18 and 19 no longer show overflow inside the
+channels. What remains lies in the spine: in bands through its height
 below the mouths of channels c0/c1 and c1/c2, around the channel buffer and
 the crossbar between columns c1 and c2, and in detours over the SRAMs beside
 those mouths (``doc/tdec_congestion.png``, run 19).
@@ -170,14 +176,40 @@ fifth of the die in its first 13 minutes and had not finished when this
 record was written, so there is no routed database, GDS or whole sign-off
 run from this pass.
 
-10 Next steps
+10 Global route with met1 at 0.45
+=================================
+
+After the detailed routing of section 9, the trees of runs 15, 19, 20 and
+21 were routed globally again with 0.45 on met1 and 0.2 on the other
+layers, twelve iterations, each alone on three threads without the pin
+access step of the flow:
+
+=====  ==========================================  ========  =====
+Tree   Placement                                   Overflow  Usage
+=====  ==========================================  ========  =====
+15     120 um of each channel open                 26,409    66.3%
+21     as run 15, clkbuf_4 and clkbuf_8 tree       25,224    66.2%
+20     as run 18, clkbuf_4 and clkbuf_8 tree       31,875    68.7%
+19     no logic in channels, plazas, ports shared  39,787    70.3%
+=====  ==========================================  ========  =====
+
+Met1 and met3 now carry most of the overflow (run 19: 16,573 and 15,356),
+so the spine runs short of horizontal tracks, and every change that moved
+logic from the channels into the spine made that worse. The flow goes back
+to run 15's placement settings, with the ports in the four inner mouths,
+and keeps 0.45 on met1 so that global routing shows what the detailed
+router will meet (commit 5dc4ac8). The sparser met4 grid and the twelve
+iterations stay.
+
+11 Next steps
 =============
 
-* Lower the cell density of the spine: a tree of clkbuf_4 and clkbuf_8
-  (section 6) frees about 35,000 um2, once the two unit-gate enables are
-  given their own margin (section 7).
-* Judge each placement at global route with a met1 adjustment that matches
-  the detailed router's use of met1, and rerun runs 19 to 21 so.
+* Lower the cell density of the spine with a tree of clkbuf_4 and clkbuf_8
+  (section 6; the clkbuf_16 tree of run 18 took 53,600 um2), once the two
+  unit-gate enables are given their own margin (section 7).
+* Give the spine more horizontal tracks: the channels and margins hold a
+  third of the free core area and almost no logic, so the workers' outer
+  parts could move there if their nets leave the macros' data tracks free.
 * Place the workers under their own columns (R8), so that each worker's
   macro nets leave by its own mouth.
 * Try the placer's routability mode again on the current floorplan. A run

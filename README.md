@@ -11,30 +11,30 @@ block over APB3. The block is hardened flat in sky130hd at 80 MHz with ten
 
 ![Placed design, cells coloured by unit](doc/tdec_placed.png)
 
-The picture shows run 19 after global placement, cells coloured by unit:
+The picture shows run 15 after global placement, cells coloured by unit:
 two rows of five SRAMs turned by 90 degrees, the logic spine between them
 with the four workers as the largest areas, and the channels between the
-columns, which carry routing only.
+columns, which hold logic only in a strip beside each mouth.
 
 ## Status
 
-**Not signed off.** RTL is frozen (see below). The first full pass now runs
-the committed flow through detailed routing (run 19, commit d7ef4a0), but
-global routing still ends with 9,243 of overflow, down from 26,017 on the
-same netlist (run 12), and three passes of detailed routing left 225,565
-violations, three quarters of them shorts and spacing on met1. Much of the
-drop in overflow came from a smaller reserve on met1 in the global router,
-which the detailed router does not confirm. The overflow lies in the spine, where 66% of the area holds
-netlist cells and 71% with the clock tree and repair buffers, below the
-mouths of channels c0/c1 and c1/c2 and around the channel buffer and
-crossbar. No GDS has been streamed and no whole sign-off run made, so DRC,
-LVS, IR drop and routed timing are not measured. A sign-off run of
-selected checks on run 10's clock-tree database passed gate-level
-simulation, equivalence, RTL checks, crossings, placement, macros and size.
+**Not signed off.** RTL is frozen (see below). The first full pass reached
+detailed routing (run 19, settings of commit 04e5c9b), but the route does
+not converge. Global routing ended with 9,243 of overflow, and three passes
+of detailed routing left 225,565 violations, three quarters of them shorts
+and spacing on met1, where the global router had been given too much
+capacity. Routed again with met1 held at 0.45, the committed placement
+settings (run 15's tree, commit 5dc4ac8) give 26,409 of overflow, mostly on
+met1 and met3 in the spine, which holds two thirds of its area in cells
+(`runs/06_routability.rst`, `doc/tdec_congestion.png`). No GDS has been
+streamed and no whole sign-off run made, so DRC, LVS, IR drop and routed
+timing are not measured. A sign-off run of selected checks on run 10's
+clock-tree database passed gate-level simulation, equivalence, RTL checks,
+crossings, placement, macros and size.
 
 The table gives each target against the measured result. Bench figures come
 from `signoff run --only lock,design,bench,mutants,coverage` in the CI
-rehearsal of commit d7ef4a0. Layout
+rehearsal of commit 5dc4ac8. Layout
 figures come from the runs of `runs/runs.rst` named in the last column, all
 at the slow corner.
 
@@ -47,17 +47,17 @@ at the slow corner.
 | Line and branch coverage | 90% | passes (3 of 3 items) | sign-off `coverage` |
 | No unknown output after reset, and after a cap-1 block from unknown memories | none | none | `tests/xprop_reset.sh` |
 | Synthesized cells | 120,000 (1.5 x 80,000) | 105,320 | run 10, sign-off `size` |
-| Placed cells | about 40,000 (estimate) | 117,570 after the clock tree | run 19 |
+| Placed cells | about 40,000 (estimate) | 117,329 after the clock tree | run 15 |
 | Utilization by the specification's rule | 46% | 45.24% (scan-inserted netlist) | run 10, `scripts/utilization.tcl` |
 | Metric loop slack at placement | 0.5 ns | 2.571 ns (maximum RC), 2.300 ns with the kit update | run 8, `scripts/loop_margin.tcl` |
 | Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch | run 19, `scripts/check_floorplan.tcl` |
 | Gated flops | 90% | 99.56% | run 11 clock tree, `scripts/gated_flops.tcl` |
 | Idle standard-cell power against the workload's | 15% | 1.64% (3.22 of 195.94 mW, typical corner, placement parasitics) | run 11 clock tree, `scripts/idle_power.tcl` |
 | Instances of the families the kit update bans | 5% (hold strategy revisited above) | 1,484 (1.27%) | run 11 clock tree, `scripts/banned_cells.tcl` |
-| WNS on `clk` after the clock tree | 0 | -0.083 ns (enable of the channel buffer's unit gate) | run 19 |
-| Worst hold after the clock tree | 0 | +0.045 ns (slow corner), -0.060 ns at the fast corner in run 12 | runs 19 and 12 |
+| WNS on `clk` after the clock tree | 0 | 0.000 ns; the unit-gate enables missed by 0.083 to 1.501 ns in runs 18 to 20 | run 15 |
+| Worst hold after the clock tree | 0 | -0.060 ns, fast corner | run 15 |
 | Clock insertion at the registers | - | 6.0 to 7.5 ns | run 8, `scripts/clock_report.tcl` |
-| Global route overflow | 0 | 9,243 after 12 iterations (usage 60.7%) | run 19 |
+| Global route overflow | 0 | 26,409 after 12 iterations with met1 at 0.45 (usage 66.3%); 9,243 with met1 at 0.2 | run 15's tree alone; run 19 |
 | Detailed routing violations | 0 | 225,565 after three passes | run 19 |
 | Gate-level simulation, equivalence, crossings | pass | pass on the clock-tree database | run 10, sign-off `--only` |
 
