@@ -85,9 +85,12 @@ FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
 SIGNOFF_OWN = own-tests scan-shift check-floorplan-final clock-report gated-flops \
               banned-cells utilization idle-power loop-margin-final
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	rc=0; \
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/tdec-base || rc=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tdec-base || rc=1; \
 	$(MAKE) -k $(SIGNOFF_OWN) FIGURE_ODB=$(abspath $(FINAL_ODB)) POWER_SPEF=$(abspath $(FINAL_SPEF)) || rc=1; \
 	exit $$rc
 

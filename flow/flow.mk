@@ -5,9 +5,10 @@
 FLOW_WORK    ?= build/flow
 FLOW_CONFIG  ?= flow/config.mk
 FLOW_THREADS ?= 8
-# Detailed routing and the stages after it run on more threads. Results
-# repeat exactly only at the same counts.
-ROUTE_THREADS ?= 14
+# Detailed routing and the stages after it run on more threads, with three
+# cores left for reports beside them. Results repeat exactly only at the
+# same counts.
+ROUTE_THREADS ?= 12
 DESIGN_JSON  ?= design.json
 
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/tdec/base
@@ -76,6 +77,7 @@ flow-views:
 # The first reading of the constraints must find every object they name.
 synth: flow-views
 	$(call flow_stage,synth,$(SYNTH_INPUTS),,1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth)
+	@test -f $(FLOW_LOGS)/1_synth.log || { echo "synth: no log to check the constraints in"; exit 1; }
 	@! grep -E 'STA-0(35[0-9]|36[0-9]|471)' $(FLOW_LOGS)/1_synth.log || \
 	    { echo "synth: the constraints name objects that do not exist"; exit 1; }
 
@@ -104,7 +106,7 @@ finish: route
 # Reports and checks
 # ------------------------------------------------------------------------------
 
-.PHONY: synth-units place-image congestion-image flow-clean
+.PHONY: synth-units place-image congestion-image routed-image flow-clean
 
 synth-units: synth
 	env UNITS_RESULTS=$(FLOW_RESULTS) openroad -no_splash -exit flow/report_units.tcl \
@@ -125,6 +127,12 @@ congestion-image:
 	                $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	                $(abspath $(FLOW_WORK))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
 	    klayout -zz -r flow/image.py
+
+# The flow's picture of the final routing, with the router's violations
+# marked, scaled down for the documents.
+routed-image:
+	env IMAGE_IN=$(FLOW_REPORTS)/final_routing.webp.png IMAGE_PNG=$(abspath $(FLOW_WORK))/tdec_routed.png \
+	    klayout -zz -r flow/routed_image.py
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

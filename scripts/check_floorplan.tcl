@@ -245,7 +245,8 @@ if {[info exists north_y0] && [info exists south_y1] && $previous_east ne ""} {
     set density [dict create]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+        if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"
+                || [string match *decap* [$master getName]]} continue
         set box [$inst getBBox]
         set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
         set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
