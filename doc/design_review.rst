@@ -60,8 +60,8 @@ first, and each was run on the design as it then stood.
      - clock gates without test enable do not shift
      - serious
      - ``sdlclkp`` for every gate, test enables on ``scan_en``
-     - tied test enables counted by ``scripts/check_floorplan.tcl``, scan
-       shift simulation (open)
+     - tied test enables counted by ``scripts/check_floorplan.tcl`` (0 of
+       240), ``tests/scan_shift.sh`` on the routed netlist of run 22
    * - R7
      - one-cycle core reset during an APB tone-map write
      - serious
@@ -85,7 +85,8 @@ first, and each was run on the design as it then stood.
      - serious
      - smallest hold margin that holds, banned-family count at the first full
        pass
-     - first full pass (open)
+     - ``scripts/banned_cells.tcl`` on the routed database of run 22:
+       1,446 instances (1.232%), under 5%, so the hold strategy stands
    * - R11
      - P0 = 17, Q = (0, 1, 0, 0) repeats addresses
      - minor
@@ -142,7 +143,9 @@ first, and each was run on the design as it then stood.
      - spine density of 73% with channels holding only capture registers
      - serious
      - workers extend into the channels, every region at most 60%
-     - utilization by region at placement, congestion at global route (open)
+     - utilization by region at placement, congestion at global route: the
+       spine holds 63% and 74% with buffers, and channels opened to logic
+       overflowed instead (runs 22 to 24, open)
    * - R22
      - ``dec_ready`` to ``dec_valid`` has under 1 ns
      - serious
@@ -158,7 +161,8 @@ first, and each was run on the design as it then stood.
      - port 1 pins inside channels, SRAM pin transition limit of 0.04 ns
      - minor
      - margins, run-time views without the limit, listed macro pins
-     - macros and electrical checks of the sign-off run (open)
+     - macros check of the sign-off run passes (run 22); electrical open
+       with the route
    * - R25
      - one read-modify-write per LLR nearly fills a block's time
      - minor
@@ -168,7 +172,8 @@ first, and each was run on the design as it then stood.
      - IR check fed along every strap cannot fail
      - minor
      - ``power.sources`` at the strap ends on the east and west edges
-     - ir check of the sign-off run (open)
+     - ir check of the sign-off run: 0.856% with the 140 strap ends as
+       feeds (run 22)
    * - R27
      - utilization by the tools' definition reads 84%
      - minor
@@ -204,7 +209,8 @@ first, and each was run on the design as it then stood.
      - reset pins and the clocks in shift mode
      - minor
      - resets held inactive, one tester clock
-     - ``shift`` timing of the sign-off run, scan shift simulation (open)
+     - ``shift`` timing of the sign-off run (setup met, hold open with the
+       route, run 22), scan shift simulation on the routed netlist (run 22)
    * - R34
      - asymmetric 3-bit LLRs, mini-ROBO blocks
      - minor

@@ -27,11 +27,12 @@ Target             Work                                Database
 ``detail-place``   repair of slew and load, detailed   ``3_place.odb``
                    placement
 ``cts``            clock tree, SDC read again, repair  ``4_cts.odb``
-``grt``            global routing, repair, antennas    ``5_1_grt.odb``
+``grt``            global routing                      ``5_1_grt.odb``
 ``route``          detailed routing, filler cells      ``5_route.odb``
-``finish``         metal fill, final reports, GDS      ``6_final.gds``
+``finish``         extraction, final reports, GDS      ``6_final.gds``
 ``synth-units``    cells by unit (text table)          -
 ``place-image``    picture of the placed cells         ``build/flow/tdec_placed.png``
+``routed-image``   the flow's routing picture, scaled  ``build/flow/tdec_routed.png``
 =================  ==================================  =====================
 
 Each stage reads its settings from a file of its own (``flow/synth.mk`` to
@@ -114,9 +115,9 @@ Routing         antenna repair after routing    none in the first routed pass,
                                                 which leaves antennas to
                                                 sign-off
                                                 (``SKIP_ANTENNA_REPAIR_POST_DRT``)
-Routing         detailed routing passes         3, set by
+Routing         detailed routing passes         2, set by
                                                 ``DETAILED_ROUTE_END_ITERATION``
-Routing         ``ROUTE_THREADS``               14 threads from detailed routing
+Routing         ``ROUTE_THREADS``               12 threads from detailed routing
                                                 on, 8 before it
 ==============  ==============================  ==================================
 
@@ -463,16 +464,23 @@ settings, and fails unless all of these hold:
 8 Run time
 ==========
 
-With eight threads the stages of the full design took the times below, so a
-run from a clean tree takes about 15 minutes.
+The stages of run 22 took the times below, with six threads up to global
+routing and twelve after it, so a run from a clean tree to GDS takes about
+an hour and a half. The whole sign-off run on its database took another 44
+minutes at six jobs, most of it in the DRC deck.
 
-=========  ========  ============================================================
-Stage      Time      Longest step
-=========  ========  ============================================================
-synth      5 min     ABC mapping of the four workers
-floorplan  1 min     timing repair on wire loads, held to the worst path (16 s)
-place      9 min     timing-driven global placement (8 min)
-=========  ========  ============================================================
+============  ========  =========================================================
+Stage         Time      Longest step
+============  ========  =========================================================
+synth         3 min     mapping of the four workers
+floorplan     1 min     timing repair on wire loads, held to the worst path
+place         6 min     timing-driven global placement
+detail-place  1 min     legalization
+cts           2 min     tree build and the repair of ``POST_CTS_TCL``
+grt           16 min    pin access (9 min) and twelve rounds of global routing
+route         59 min    two passes of detailed routing (24 and 28 min)
+finish        5 min     extraction and the merge of the GDS
+============  ========  =========================================================
 
 Global placement runs without its routability mode. With the macros taking
 59% of the core, that mode reads most tiles over the macros as overflowed,

@@ -15,7 +15,10 @@ extra iterations. From run 12 on, WNS, TNS and hold are the flow's figures
 after the clock tree, where the hold figure covers the fast corner too, and
 run 17 is left out, since its router settings made its overflow meaningless.
 "detail route 3" gives the router's violations after three passes of
-detailed routing in the DRC column.
+detailed routing in the DRC column. "GDS, sign-off" gives the figures of the
+whole sign-off run on the GDS: WNS on ``clk`` in mode func with the
+sign-off's extraction, the worst hold over both modes and three corners,
+the DRC deck's markers and the cell area of the final database.
 
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
 Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area    Record
@@ -42,4 +45,8 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 19     d7ef4a0   detail route 3  -       -       -       9243      225565  -       ``06_routability.rst``
 20     e161e11*  global route    -0.699  -1.028  0.047   6893      -       -       ``06_routability.rst``
 21     e161e11*  global route    0.000   0.000   -0.080  7583      -       -       ``06_routability.rst``
+22     8d3a0d9   global route    0.000   0.000   -0.060  25457     -       -       ``07_first_routed.rst``
+22     547817e   GDS, sign-off   -2.257  -       -3.599  25457     25727   984680  ``07_first_routed.rst``
+23     8d3a0d9*  global route    0.000   0.000   -0.037  54166     -       -       ``07_first_routed.rst``
+24     8d3a0d9*  global route    -0.047  -0.047  0.047   28850     -       -       ``07_first_routed.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
