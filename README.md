@@ -18,48 +18,49 @@ columns, which hold logic only in a strip beside each mouth.
 
 ## Status
 
-**Not signed off.** RTL is frozen (see below). The first full pass reached
-detailed routing (run 19, settings of commit 04e5c9b), but the route does
-not converge. Global routing ended with 9,243 of overflow, and three passes
-of detailed routing left 225,565 violations, three quarters of them shorts
-and spacing on met1, where the global router had been given too much
-capacity. Routed again with met1 held at 0.45, the committed placement
-settings (run 15's tree, commit 5dc4ac8) give 26,409 of overflow, mostly on
-met1 and met3 in the spine, which holds two thirds of its area in cells
-(`runs/06_routability.rst`, `doc/tdec_congestion.png`). No GDS has been
-streamed and no whole sign-off run made, so DRC, LVS, IR drop and routed
-timing are not measured. A sign-off run of selected checks on run 10's
-clock-tree database passed gate-level simulation, equivalence, RTL checks,
-crossings, placement, macros and size.
+**Not signed off.** RTL is frozen (see below). The first full pass has
+reached GDS and a whole sign-off run: run 22, the committed flow of commit
+547817e rebuilt from synthesis, with two passes of detailed routing on a
+global route that still had 25,457 of overflow. The sign-off verdict on it is
+SIGNOFF OPEN: 23 checks pass, and routing, DRC, LVS, antennas, slack,
+clocks and electrical checks are open, each with its figure in
+`signoff/pending`. Everything that follows the
+netlist and the floorplan passes: gate-level simulation, equivalence,
+crossings, placement, macros, the power grid, static IR drop (0.856%),
+parasitics and corners. The route is the open work. Global routing leaves
+overflow in the spine and over the macros beside columns c1 to c3 (runs 22
+to 24, `runs/07_first_routed.rst`, `doc/tdec_congestion.png`), and two
+passes of detailed routing left 25,727 DRC markers and 3,774 LVS shorts
+(`doc/tdec_routed.png`).
 
 The table gives each target against the measured result. Bench figures come
-from `signoff run --only lock,design,bench,mutants,coverage` in the CI
-rehearsal of commit 5dc4ac8. Layout
-figures come from the runs of `runs/runs.rst` named in the last column, all
-at the slow corner.
+from the whole sign-off run of run 22. Layout figures come from the runs of
+`runs/runs.rst` named in the last column, at the slow corner unless stated.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Longest half-iteration | 580 cycles | 543 (W = 12), 555 (W = 24) | bench, `tests/halfiter_bound.sh` |
 | Throughput, cap 4, early stop off | 71 Mbit/s | 77.15 Mbit/s | bench, workload run |
-| Bench runs | all pass | 12 of 12 | sign-off `bench` |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 75% | sign-off `mutants` |
-| Line and branch coverage | 90% | passes (3 of 3 items) | sign-off `coverage` |
+| Bench runs | all pass | 16 of 16 items | sign-off `bench`, run 22 |
+| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 75% | sign-off `mutants`, run 22 |
+| Line and branch coverage | 90% | passes (3 of 3 items) | sign-off `coverage`, run 22 |
 | No unknown output after reset, and after a cap-1 block from unknown memories | none | none | `tests/xprop_reset.sh` |
-| Synthesized cells | 120,000 (1.5 x 80,000) | 105,320 | run 10, sign-off `size` |
-| Placed cells | about 40,000 (estimate) | 117,329 after the clock tree | run 15 |
-| Utilization by the specification's rule | 46% | 45.24% (scan-inserted netlist) | run 10, `scripts/utilization.tcl` |
-| Metric loop slack at placement | 0.5 ns | 2.571 ns (maximum RC), 2.300 ns with the kit update | run 8, `scripts/loop_margin.tcl` |
-| Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch | run 19, `scripts/check_floorplan.tcl` |
-| Gated flops | 90% | 99.56% | run 11 clock tree, `scripts/gated_flops.tcl` |
-| Idle standard-cell power against the workload's | 15% | 1.64% (3.22 of 195.94 mW, typical corner, placement parasitics) | run 11 clock tree, `scripts/idle_power.tcl` |
-| Instances of the families the kit update bans | 5% (hold strategy revisited above) | 1,484 (1.27%) | run 11 clock tree, `scripts/banned_cells.tcl` |
-| WNS on `clk` after the clock tree | 0 | 0.000 ns; the unit-gate enables missed by 0.083 to 1.501 ns in runs 18 to 20 | run 15 |
-| Worst hold after the clock tree | 0 | -0.060 ns, fast corner | run 15 |
-| Clock insertion at the registers | - | 6.0 to 7.5 ns | run 8, `scripts/clock_report.tcl` |
-| Global route overflow | 0 | 26,409 after 12 iterations with met1 at 0.45 (usage 66.3%); 9,243 with met1 at 0.2 | run 15's tree alone; run 19 |
-| Detailed routing violations | 0 | 225,565 after three passes | run 19 |
-| Gate-level simulation, equivalence, crossings | pass | pass on the clock-tree database | run 10, sign-off `--only` |
+| Synthesized cells, buffers and ties aside | 120,000 (1.5 x 80,000) | 100,430 | sign-off `size`, run 22 |
+| Placed cells | about 40,000 (estimate) | 117,329 after the clock tree | run 22 |
+| Utilization by the specification's rule | 46% | 45.48% (scan-inserted netlist) | run 22, `scripts/utilization.tcl` |
+| Metric loop slack | 0.5 ns | 1.877 ns (maximum RC with the kit update, wires from the placement) | run 22 final database, `scripts/loop_margin.tcl` |
+| Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch; shift passes on the routed netlist | run 22, `tests/scan_shift.sh` |
+| Gated flops | 90% | 99.56% | run 22, `scripts/gated_flops.tcl` |
+| Idle standard-cell power against the workload's | 15% | 1.47% (3.132 of 212.742 mW, typical corner) | run 22, `scripts/idle_power.tcl` |
+| Instances of the families the kit update bans | 5% (hold strategy revisited above) | 1,446 (1.232%) | run 22, `scripts/banned_cells.tcl` |
+| Setup WNS, func | 0 | -2.681 ns at ss (+2.479 tt, +4.102 ff) | sign-off `slack`, run 22 |
+| Hold, func and shift | 0 | -0.996 and -3.599 ns at ss, misses at every corner | sign-off `slack`, run 22 |
+| Static IR drop | 2% | 0.856% (15.4 mV) | sign-off `ir`, run 22 |
+| Global route overflow | 0 | 25,457 after 12 iterations with met1 at 0.45 | run 22 |
+| Detailed routing violations | 0 | 123,812 after two passes (router), 34,986 (sign-off `routing`) | run 22 |
+| DRC markers | 0 | 25,727 | sign-off `drc`, run 22 |
+| LVS | clean | 3,774 shorts, no opens | sign-off `lvs`, run 22 |
+| Antenna | 0 | 1,101 nets over the ratio | sign-off `antenna`, run 22 |
 
 RTL freeze is declared with this landing, on the RTL of commit 2ac9d70. One
 change has followed with a reason from a report: the channel buffer's gate
@@ -73,13 +74,15 @@ From here on an RTL change needs a reason from a report, a review or a
 failing test.
 
 Open items, each with its figure in `signoff/pending`: routability (global
-routing does not converge and detailed routing does not clean up, see
-`runs/06_routability.rst`), the unit-gate enables after the tree, the
-workers' placement by column, antennas, and every sign-off check that needs
-a clean routed database or GDS. The specification's own turbo
-permutation, puncture patterns and channel interleaver stand in for those of
-IEEE 1901, which were not found, so decoding the standard's frames is open
-too.
+routing leaves overflow and two passes of detailed routing do not clean up,
+see `runs/07_first_routed.rst`), and with it DRC, LVS, antennas, routed
+slack, clock slew and port skew, and electrical limits; the unit-gate
+enables, which miss by up to 0.850 ns on the routed database; port buffers
+on the scan outputs; the workers' placement by column; and the timing ECO
+on the routed database, which waits for a clean route. The specification's
+own turbo permutation, puncture patterns and channel interleaver stand in
+for those of IEEE 1901, which were not found, so decoding the standard's
+frames is open too.
 
 ## Layout of the repository
 
@@ -113,5 +116,6 @@ and the flow through global placement and scan stitching with the early
 sign-off run and the floorplan and scan check (`make ci-layout`, eight
 threads). `.ci/run` installs what is missing and calls it. `make signoff`
 rebuilds the design to GDS, runs the whole sign-off and then the own scripts
-on the final database; it takes hours and runs outside CI. `make cases`
-regenerates the bench cases from the model.
+on the final database. It took about two and a half hours for run 22 and
+runs outside CI; `make signoff SIGNOFF_FLAGS=--record` also renews
+`runs/signoff.csv`. `make cases` regenerates the bench cases from the model.
