@@ -10,6 +10,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set chain_count          8
 set lockup_master_name   sky130_fd_sc_hd__dlxtn_1
 set output_master_name   sky130_fd_sc_hd__and2_1
+set port_buffer_name     sky130_fd_sc_hd__buf_4
 set first_stage_patterns {*_sync/stage1* u_clkrst/u_*rst*/stage1*}
 
 # ------------------------------------------------------------------------------
@@ -485,8 +486,9 @@ foreach item $items {
 
 set lockup_master [[ord::get_db] findMaster $lockup_master_name]
 set output_master [[ord::get_db] findMaster $output_master_name]
-if {$lockup_master eq "NULL" || $output_master eq "NULL"} {
-    utl::error FLW 79 "scan_stitch: $lockup_master_name or $output_master_name not in the library"
+set port_buffer   [[ord::get_db] findMaster $port_buffer_name]
+if {$lockup_master eq "NULL" || $output_master eq "NULL" || $port_buffer eq "NULL"} {
+    utl::error FLW 79 "scan_stitch: $lockup_master_name, $output_master_name or $port_buffer_name not in the library"
 }
 
 proc scan_place_beside {inst anchor} {
@@ -580,13 +582,24 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr ties_removed [scan_remove_dead $driver_inst]
     }
     set gate [odb::dbInst_create $block $output_master [scan_new_name $block scan_out_gate]]
+    set gate_net [odb::dbNet_create $block [scan_new_name $block scan_out_net]]
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect $scan_mode_net
-    [$gate findITerm X] connect $port_net
+    [$gate findITerm X] connect $gate_net
+
+    # The port keeps a buffer of its own, as every other port does, in place
+    # of the port buffer that went with the tie.
+    set buffer [odb::dbInst_create $block $port_buffer [scan_new_name $block scan_out_buffer]]
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $port_net
+
     set pin_box [[lindex [$port getBPins] 0] getBBox]
-    $gate setOrient R0
-    $gate setLocation [expr {max([$core xMin], [$pin_box xMin] - [$output_master getWidth] / 2)}] [$core yMin]
-    $gate setPlacementStatus PLACED
+    set x [expr {max([$core xMin], [$pin_box xMin] - [$output_master getWidth] / 2)}]
+    foreach inst [list $gate $buffer] {
+        $inst setOrient R0
+        $inst setLocation $x [$core yMin]
+        $inst setPlacementStatus PLACED
+    }
 
     lappend chain_summary [llength $members_of_chain]
     utl::info FLW 83 [format "scan_stitch: chain %d  %5d flops  %d domain changes  from %s to %s" \

@@ -185,7 +185,10 @@ extraction of the same database.
 =========
 
 Antenna repair, the timing ECO on the routed database and metal density
-fill were not run in this pass. The scan outputs lack port buffers because
-the stitching script removes the port buffer together with the RTL tie and
-drives each port from its hold-low gate. A buffer between gate and port
-needs a new placement, so it waits for the next routed run.
+fill were not run in this pass. The scan outputs lacked port buffers
+because the stitching script removed the port buffer together with the RTL
+tie and drove each port from its hold-low gate. The script now puts a
+``buf_4`` between gate and port (commit after 16cf594). On a new placement
+with it the floorplan and scan check, the shift simulation of all eight
+chains and the early sign-off run pass; it has not been through a routed
+run or the electrical check yet.
