@@ -105,8 +105,13 @@ Detailed routing called again on the routed database, to add passes, first
 replayed the route (123,642 violations) and then left it as it was (123,689
 and 123,630 after two more passes, eight threads). Further passes therefore
 have to come from one call with a later end iteration. A run with six
-passes was started from run 22's global route at ten threads and had not
-finished when this record was written.
+passes, from run 22's global route at ten threads, repeated the first two
+passes exactly (171,205 and 123,812) and then slowed down::
+
+    pass 2   115,287 violations   29 min
+
+so more passes of this route will not clean it up either, and the fix has
+to come before detailed routing.
 
 5 Sign-off run
 ==============
@@ -188,7 +193,7 @@ Antenna repair, the timing ECO on the routed database and metal density
 fill were not run in this pass. The scan outputs lacked port buffers
 because the stitching script removed the port buffer together with the RTL
 tie and drove each port from its hold-low gate. The script now puts a
-``buf_4`` between gate and port (commit after 16cf594). On a new placement
+``buf_4`` between gate and port (commit 491a6bd). On a new placement
 with it the floorplan and scan check, the shift simulation of all eight
 chains and the early sign-off run pass; it has not been through a routed
 run or the electrical check yet.

@@ -78,7 +78,8 @@ routing leaves overflow and two passes of detailed routing do not clean up,
 see `runs/07_first_routed.rst`), and with it DRC, LVS, antennas, routed
 slack, clock slew and port skew, and electrical limits; the unit-gate
 enables, which miss by up to 0.850 ns on the routed database; port buffers
-on the scan outputs; the workers' placement by column; and the timing ECO
+on the scan outputs, which the flow adds since commit 491a6bd but no routed
+run has yet; the workers' placement by column; and the timing ECO
 on the routed database, which waits for a clean route. The specification's
 own turbo permutation, puncture patterns and channel interleaver stand in
 for those of IEEE 1901, which were not found, so decoding the standard's
