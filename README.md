@@ -24,10 +24,10 @@ reached GDS and a whole sign-off run: run 22, the committed flow of commit
 global route that still had 25,457 of overflow. The sign-off verdict on it is
 SIGNOFF OPEN: 23 checks pass, and routing, DRC, LVS, antennas, slack,
 clocks and electrical checks are open, each with its figure in
-`signoff/pending`. Everything that follows the
-netlist and the floorplan passes: gate-level simulation, equivalence,
-crossings, placement, macros, the power grid, static IR drop (0.856%),
-parasitics and corners. The route is the open work. Global routing leaves
+`signoff/pending`. The checks that do not wait for a clean route pass,
+among them gate-level simulation, equivalence, crossings, placement,
+macros, the power grid, static IR drop (0.856%), parasitics and corners.
+The route is the open work. Global routing leaves
 overflow in the spine and over the macros beside columns c1 to c3 (runs 22
 to 24, `runs/07_first_routed.rst`, `doc/tdec_congestion.png`), and two
 passes of detailed routing left 25,727 DRC markers and 3,774 LVS shorts
