@@ -106,12 +106,19 @@ replayed the route (123,642 violations) and then left it as it was (123,689
 and 123,630 after two more passes, eight threads). Further passes therefore
 have to come from one call with a later end iteration. A run with six
 passes, from run 22's global route at ten threads, repeated the first two
-passes exactly (171,205 and 123,812) and then slowed down::
+passes exactly (171,205 and 123,812) and went on::
 
     pass 2   115,287 violations   29 min
+    pass 3    74,905              47 min
 
-so more passes of this route will not clean it up either, and the fix has
-to come before detailed routing.
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Metal Spacing        0  12668      0   3240      0   3496      0   1605
+    Short                0  32852     17  11075     19   5996     29   3522
+
+The count falls unevenly from pass to pass, and at this rate the route
+would still hold tens of thousands of violations after six passes, each of
+which takes half an hour or more. More passes help, but the overflow of
+section 3 has to go before the route can be clean.
 
 5 Sign-off run
 ==============
