@@ -110,15 +110,18 @@ passes exactly (171,205 and 123,812) and went on::
 
     pass 2   115,287 violations   29 min
     pass 3    74,905              47 min
+    pass 4    55,435              32 min
 
     Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
-    Metal Spacing        0  12668      0   3240      0   3496      0   1605
-    Short                0  32852     17  11075     19   5996     29   3522
+    Metal Spacing        0   8034      0   2411      0   3114      0   1491
+    Short                0  22189     12   9263     13   5235     18   3297
 
-The count falls unevenly from pass to pass, and at this rate the route
-would still hold tens of thousands of violations after six passes, each of
-which takes half an hour or more. More passes help, but the overflow of
-section 3 has to go before the route can be clean.
+The count falls unevenly, by 7 to 35% a pass. At a quarter a pass the route
+would need about fifteen more passes, seven hours or so, to come near zero,
+and nothing shows that it would get there. More passes help, but the
+overflow of section 3 has to go before the route can be clean. Pass 5 had
+not finished when this record was written, and the run stops with the
+session, so no database of it is kept.
 
 5 Sign-off run
 ==============
