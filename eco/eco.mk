@@ -5,10 +5,15 @@
 KIT_DIR     ?= build/kit
 ECO_WORK    ?= build/eco
 ECO_BASE    ?= $(FLOW_RESULTS)
-ECO_THREADS ?= $(FLOW_THREADS)
-# More options of detailed_route, such as -droute_end_iter 0 to stop after
-# the first pass.
-ECO_ROUTE_ARGS ?=
+ECO_THREADS ?= $(ROUTE_THREADS)
+# More options of detailed_route. While the base route is not clean, the
+# router works on all of the base's violations as well as the ECO's nets, so
+# the ECO stops after as many passes as the base's detailed routing
+# (DETAILED_ROUTE_END_ITERATION in flow/detail_route.mk) and leaves antenna
+# repair to a clean base: each round reroutes those violations again, at
+# about twenty minutes a pass.
+ECO_ROUTE_ARGS     ?= -droute_end_iter 2
+ECO_ANTENNA_ROUNDS ?= 0
 
 ECO_BASE_ODB = $(ECO_BASE)/6_final.odb
 ECO_ODB      = $(ECO_WORK)/tdec_eco.odb
@@ -72,7 +77,7 @@ $(ECO_WORK)/1_edit.odb: $(ECO_BASE_ODB) $(KIT_STAMP) eco/edit.tcl flow/global_ro
 $(ECO_ODB): $(ECO_WORK)/1_edit.odb eco/route.tcl
 	env ECO_IN_ODB=$< ECO_OUT_ODB=$@.part ECO_OUT_DEF=$(ECO_WORK)/tdec_eco.def \
 	    ECO_FILL_CELLS="$(call orfs_variable,FILL_CELLS)" ECO_REPORTS=$(ECO_REPORTS) \
-	    ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" \
+	    ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	    openroad -exit -no_splash -threads $(ECO_THREADS) eco/route.tcl 2>&1 | tee $(ECO_LOGS)/route.log; \
 	    exit $${PIPESTATUS[0]}
 	mv $@.part $@
