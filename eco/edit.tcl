@@ -430,4 +430,22 @@ if {$unpowered > 0} {
     exit 1
 }
 
+# A net named like an instance reads wrongly from SPEF, where the node
+# "net:index" is taken for the instance's pin. The base's clock balancing
+# named its delay buffers and their nets alike (fixed in the flow since), and
+# the sign-off found 23 of them without parasitics (run 41). Such nets take
+# the suffix _net here; no shape changes.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL"} {
+        puts "edit: FAIL  net $name shares its name with an instance, and ${name}_net is taken"
+        exit 1
+    }
+    $net rename ${name}_net
+    incr renamed
+}
+puts "edit: $renamed nets renamed apart from the instances of the same name"
+
 write_db $::env(ECO_OUT_ODB)

@@ -6,11 +6,13 @@
 # incremental mode skips a design whose cells are all placed (GPL-0156), and
 # a full placement from these positions counts the held workers with the
 # macros and blockages to more than the core (GPL-0019), so no flow stage
-# sources this file. Meant to be sourced after global placement. Each worker's cells are mapped, keeping
-# their order in x and y, from the box that the placer gave them into the
-# spine under the worker's column of the plan (worker k under column c(k+1)).
-# The workers are then held, and the other cells are placed again around
-# them by an incremental global placement.
+# sources this file. Meant to be sourced after global placement.
+#
+# Each worker's cells are mapped, keeping their order in x and y, from the
+# box that the placer gave them into the spine under the worker's column of
+# the plan (worker k under column c(k+1)). The workers are then held, and
+# the other cells are placed again around them by an incremental global
+# placement.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
