@@ -7,12 +7,11 @@ ECO_WORK    ?= build/eco
 ECO_BASE    ?= $(FLOW_RESULTS)
 ECO_THREADS ?= $(ROUTE_THREADS)
 # More options of detailed_route. While the base route is not clean, the
-# router works on all of the base's violations as well as the ECO's nets, so
-# the ECO stops after as many passes as the base's detailed routing
-# (DETAILED_ROUTE_END_ITERATION in flow/detail_route.mk) and leaves antenna
-# repair to a clean base: each round reroutes those violations again, at
-# about twenty minutes a pass.
-ECO_ROUTE_ARGS     ?= -droute_end_iter 2
+# router works on all of the base's violations as well as the ECO's nets, at
+# about twenty minutes a pass, so the ECO stops after one pass, which routes
+# the ECO's own nets, and leaves antenna repair to a clean base, since each
+# round reroutes those violations again.
+ECO_ROUTE_ARGS     ?= -droute_end_iter 0
 ECO_ANTENNA_ROUNDS ?= 0
 
 ECO_BASE_ODB = $(ECO_BASE)/6_final.odb

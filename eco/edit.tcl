@@ -431,10 +431,10 @@ if {$unpowered > 0} {
 }
 
 # A net named like an instance reads wrongly from SPEF, where the node
-# "net:index" is taken for the instance's pin. The base's clock balancing
-# named its delay buffers and their nets alike (fixed in the flow since), and
-# the sign-off found 23 of them without parasitics (run 41). Such nets take
-# the suffix _net here; no shape changes.
+# "net:index" is taken for the instance's pin, and Yosys refuses the netlist.
+# The flow's finish stage renames them (flow/finish.tcl); this covers a base
+# built before it, and the nets that the edits add. Such nets take the suffix
+# _net here; no shape changes.
 set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]

@@ -101,12 +101,8 @@ proc clock_pad {label branches master {lead_master ""}} {
                 if {[llength $load_pins] > 1} {
                     set net_option [list -net [get_nets -of_objects [lindex $load_pins 0]]]
                 }
-                # The net takes a name apart from its buffer's: with the same
-                # name, a SPEF node "net:index" reads as the buffer's pin,
-                # and the sign-off found 23 such nets without parasitics
-                # (run 41).
                 insert_buffer -buffer_cell $cell {*}$net_option -load_pins $load_pins \
-                    -location $location -buffer_name clk_delay -net_name clk_delay_net
+                    -location $location -buffer_name clk_delay -net_name clk_delay
                 incr added
             }
             incr pending

@@ -43,7 +43,7 @@ CTS_INPUTS       = $(FLOW_COMMON) flow/cts.mk flow/cts.tcl flow/padding.tcl flow
                    flow/clock_root.tcl
 GRT_INPUTS       = $(FLOW_COMMON) flow/route.mk flow/global_route.tcl flow/padding.tcl
 ROUTE_INPUTS     = $(FLOW_COMMON) flow/route.mk flow/detail_route.mk
-FINISH_INPUTS    = $(FLOW_COMMON) flow/route.mk flow/detail_route.mk
+FINISH_INPUTS    = $(FLOW_COMMON) flow/route.mk flow/detail_route.mk flow/finish.tcl
 
 # A stage runs again only when the content of its inputs, the tools or the
 # database of the stage before it has changed. Each stamp holds the hash that
@@ -101,7 +101,8 @@ route: grt
 	$(call flow_stage,route,$(ROUTE_INPUTS),5_1_grt.odb,5_route.odb,NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 finish: route
-	$(call flow_stage,finish,$(FINISH_INPUTS),5_route.odb,6_final.gds,NUM_CORES=$(ROUTE_THREADS) do-finish do-gds)
+	$(call flow_stage,finish,$(FINISH_INPUTS),5_route.odb,6_final.gds,NUM_CORES=$(ROUTE_THREADS) \
+	    POST_DENSITY_FILL_TCL=$(abspath flow/finish.tcl) do-finish do-gds)
 
 # ------------------------------------------------------------------------------
 # Reports and checks
