@@ -10,7 +10,7 @@ CONFIG  := signoff/tdec.toml
 .PHONY: all cases model-check own-tests function early check-floorplan loop-margin \
         ci ci-function ci-layout power-activity gated-flops banned-cells utilization \
         idle-power figures signoff check-floorplan-final loop-margin-final scan-shift \
-        clock-report routing-budget
+        clock-report sram-slew routing-budget
 
 all: ci
 
@@ -90,7 +90,7 @@ check-floorplan: place
 # others, and the target fails if any of them failed.
 FINAL_ODB  = $(FLOW_RESULTS)/6_final.odb
 FINAL_SPEF = $(FLOW_RESULTS)/6_final.spef
-SIGNOFF_OWN = own-tests scan-shift check-floorplan-final clock-report gated-flops \
+SIGNOFF_OWN = own-tests scan-shift check-floorplan-final clock-report sram-slew gated-flops \
               banned-cells utilization idle-power loop-margin-final
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
@@ -117,6 +117,11 @@ scan-shift:
 
 clock-report:
 	env CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FINAL_SPEF) openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl
+
+# The SRAM address and mask pins at 0.75 ns, with the slow Liberty and the
+# flow's final SPEF (the platform's extraction rules).
+sram-slew:
+	env SRAM_ODB=$(FINAL_ODB) SRAM_SPEF=$(FINAL_SPEF) openroad -exit -no_splash -threads $(THREADS) scripts/sram_slew.tcl
 
 # ------------------------------------------------------------------------------
 # Continuous integration

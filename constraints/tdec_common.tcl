@@ -26,7 +26,11 @@ set_timing_derate -late  1.10 -cell_delay $sram_cells
 # Transition limit
 # ------------------------------------------------------------------------------
 
-# The kit limits the SRAM address and mask pins to 0.04 ns, beyond any cell at
-# the slow corner, and the flow reads a view without that limit. Those pins are
-# held to this design-wide limit instead.
-set_max_transition 0.75 [current_design]
+# The kit's own limit, 1.5 ns at the slow corner. A design-wide 0.75 ns made
+# placement insert or upsize about 51,000 um2 of cells (4 points of the
+# spine's density) and left 35% more global-route overflow (runs 40 and 43,
+# record 09). The kit limits the SRAM address and mask pins to 0.04 ns, beyond
+# any cell at the slow corner: the flow's run-time view holds them to 0.75 ns
+# instead (flow/views.tcl), scripts/sram_slew.tcl checks that, and the
+# sign-off holds them to this limit ([[timing.macro_pin]]).
+set_max_transition 1.5 [current_design]

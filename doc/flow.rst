@@ -187,11 +187,17 @@ four-phase handshakes on held data. Paths from ``rst_n`` and ``presetn`` are
 bounded the same way. The shift mode needs no exception beyond its case analysis.
 
 The kit's SRAM Liberty limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns,
-which no cell meets at the slow corner. The flow reads a copy without that
-limit, where the view's default of 0.5 ns applies, and the constraints set a
-design-wide limit of 0.75 ns. For sign-off those pins are listed under
-``[[timing.macro_pin]]`` with these patterns: ``*/u_macro/addr0[*]``,
-``*/u_macro/addr1[*]`` and ``*/u_macro/wmask0[*]``. The LEF copy gives every
+which no cell meets at the slow corner. The flow reads a copy that holds them
+to 0.75 ns instead, and the constraints set the kit's own design-wide limit
+of 1.5 ns. Up to run 41 the constraints set 0.75 ns for the whole design;
+placement then inserted and upsized about 51,000 um2 of cells to meet it,
+and global routing ended with 35% more overflow than with 1.5 ns (runs 40
+and 43, record 09). ``scripts/sram_slew.tcl`` (``make sram-slew``, one of the
+own scripts of ``make signoff``) checks the 0.75 ns at the slow corner on the
+final database. For sign-off those pins are listed under
+``[[timing.macro_pin]]`` with these patterns, and held to the constraints'
+limit: ``*/u_macro/addr0[*]``, ``*/u_macro/addr1[*]`` and
+``*/u_macro/wmask0[*]``. The LEF copy gives every
 SRAM input an ``ANTENNAGATEAREA`` of 0.06 um2.
 
 4 Floorplan

@@ -345,10 +345,10 @@ late, twice the 5% of the other cells. The SRAM power of the IR analysis is
 the 6 mW per macro that the requirements set, not a figure from a model.
 
 The flow and the models read a run-time copy of the view written by
-``flow/views.tcl``. It drops the kit's 0.04 ns transition limit on ``addr0``,
-``addr1`` and ``wmask0``, which no cell meets at ss and which the constraints
-replace by 0.75 ns, and its LEF gives every SRAM input an antenna gate area of
-0.06 um2. The written constraints name the kit's own library (section 2.5).
+``flow/views.tcl``. It replaces the kit's 0.04 ns transition limit on
+``addr0``, ``addr1`` and ``wmask0``, which no cell meets at ss, by 0.75 ns,
+below the constraints' design-wide 1.5 ns (0.75 ns design-wide up to run 41),
+and its LEF gives every SRAM input an antenna gate area of 0.06 um2. The written constraints name the kit's own library (section 2.5).
 
 7 Scan
 ======

@@ -33,10 +33,10 @@ proc spill {path text} {
 # ------------------------------------------------------------------------------
 
 # The kit limits addr0, addr1 and wmask0 to 0.04 ns, which no cell meets at the
-# slow corner and which stops repair_design. The limit is dropped here, and the
-# constraints set their own.
+# slow corner and which stops repair_design. The flow holds them to 0.75 ns
+# here instead, below the constraints' design-wide 1.5 ns.
 set lib_text [slurp $kit_dir/lib/${macro}_TT_1p8V_25C.lib]
-set removed [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $lib_text {} lib_text]
+set removed [regsub -all -line {^(\s*max_transition\s*:\s*)0\.04(\s*;)} $lib_text {\10.75\2} lib_text]
 if {$removed != 3} {
     puts stderr "views.tcl: expected 3 transition limits in the SRAM Liberty, found $removed"
     exit 1

@@ -31,7 +31,7 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
 [[timing.macro_pin]]
 name   = ["*/u_macro/addr0[*]", "*/u_macro/addr1[*]", "*/u_macro/wmask0[*]"]
-reason = "the SRAM view limits these pins to 0.04 ns, which no kit cell meets at the slow corner; they are held to the SDC's 0.75 ns"
+reason = "the SRAM view limits these pins to 0.04 ns, which no kit cell meets at the slow corner; they are held to the SDC's 1.5 ns here, and the flow and scripts/sram_slew.tcl hold them to 0.75 ns"
 
 # ------------------------------------------------------------------------------
 # Crossings
