@@ -295,12 +295,16 @@ matches the RTL-freeze core and the limit on the die area.
      - minor
      - the flow's analysis on run 33 gives 0.95% against 0.92% for the old
        grid under the same current; the integration notes say so
-     - sign-off ``ir`` on the next routed run
+     - sign-off ``ir`` on run 41: 0.863% (15.5 mV), passes
    * - F4
      - with the margin rows gone, the SRAM inputs that face the margins are
        driven from the spine; the worst slew on them at the clock tree is
        0.747 ns against 0.75 ns (``u_chan2`` ``addr1[4]``), against 0.616 ns
        in run 22
      - minor
-     - none yet, the repair after routing is to be watched
-     - sign-off ``electrical`` on the next routed run
+     - the 0.75 ns now lives in the SRAM's run-time view, so placement
+       repairs those pins to it (commit a1736da), and
+       ``scripts/sram_slew.tcl`` checks them
+     - ``scripts/sram_slew.tcl``: 0.723 ns worst at run 43's clock tree
+       (passes); 43 of 220 pins over, worst 4.882 ns, on run 41's
+       unfinished route (open, ``sram_slew`` in ``signoff/pending``)

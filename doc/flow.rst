@@ -118,10 +118,15 @@ Routing         antenna repair after routing    none in the first routed pass,
                                                 which leaves antennas to
                                                 sign-off
                                                 (``SKIP_ANTENNA_REPAIR_POST_DRT``)
-Routing         detailed routing passes         2, set by
-                                                ``DETAILED_ROUTE_END_ITERATION``
+Routing         detailed routing passes         three, up to the end iteration
+                                                2 of ``DETAILED_ROUTE_END_ITERATION``
 Routing         ``ROUTE_THREADS``               12 threads from detailed routing
                                                 on, 8 before it
+Finish          ``POST_DENSITY_FILL_TCL``       ``flow/finish.tcl``: a net named
+                                                like an instance takes the suffix
+                                                ``_net``, since SPEF and Yosys
+                                                read such a pair wrongly (96
+                                                clock nets of run 41)
 ==============  ==============================  ==================================
 
 ORFS sources ``FOOTPRINT_TCL`` right after it makes the outline, so macros and
@@ -475,7 +480,10 @@ settings, and fails unless all of these hold:
 The stages of run 22 took the times below, with six threads up to global
 routing and twelve after it, so a run from a clean tree to GDS takes about
 an hour and a half. The whole sign-off run on its database took another 44
-minutes at six jobs, most of it in the DRC deck.
+minutes at six jobs, most of it in the DRC deck. Run 41, with the trunk
+clock tree, took 25 minutes for global routing at eight threads (run 40),
+65 for three passes of detailed routing (22, 18 and 19 minutes), 4 for the
+finish stage and 38 for the sign-off run at six jobs.
 
 ============  ========  =========================================================
 Stage         Time      Longest step

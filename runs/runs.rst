@@ -66,4 +66,8 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 39     c123c2d*  global route    0.000   0.000   0.010   11064     -       -       ``08_routing_budget.rst``
 40     c123c2d   global route    0.000   0.000   0.010   11570     -       -       ``08_routing_budget.rst``
 40     c123c2d   detail route 2  -       -       -       11570     93028   -       ``08_routing_budget.rst``
+41     42049dd   detail route 3  -       -       -       11570     86372   -       ``09_routed_base.rst``
+41     42049dd   GDS, sign-off   -2.490  -       -1.054  11570     18799   967397  ``09_routed_base.rst``
+42     240901f*  global route    -0.621  -1.626  -0.006  9909      -       -       ``09_routed_base.rst``
+43     a1736da   global route    0.000   0.000   0.018   7482      -       -       ``09_routed_base.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================

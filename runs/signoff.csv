@@ -5,16 +5,16 @@ tdec-base,bench_idle_to_ns,421288
 tdec-base,bench_steady_from_ns,123331
 tdec-base,bench_steady_to_ns,392931
 tdec-base,bench_throughput_mbps,77.15
-tdec-base,cell_area_um2,984679
+tdec-base,cell_area_um2,967397
 tdec-base,core_area_um2,4.66097e+06
 tdec-base,die_area_um2,4.70518e+06
 tdec-base,excepted_endpoints,180
 tdec-base,exceptions,12
-tdec-base,hold_slack_ns,-3.59931
+tdec-base,hold_slack_ns,-1.05431
 tdec-base,max_delays_ns,12.5
 tdec-base,period_ns,12.5
-tdec-base,power_mw,189.835
-tdec-base,setup_slack_ns,-2.68065
+tdec-base,power_mw,182.651
+tdec-base,setup_slack_ns,-2.48976
 tdec-base,synth_cells,105314
 tdec-base,timed_endpoints,58277
-tdec-base,wire_length_um,5.40993e+06
+tdec-base,wire_length_um,5.366e+06
