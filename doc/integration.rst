@@ -18,11 +18,12 @@ the installed kit. The ECO is the kit-update ECO on the frozen base (section
 8). Make builds the views of both from those databases, and none of the views
 is kept in the repository.
 
-Figures marked as run 22 come from that run's final database, the first to
-reach GDS. Run 22 is not signed off. Its detailed routing is unfinished, and
-routing, DRC, LVS, antennas, slack, clock slew and electrical limits are open,
-each with its figure in the sign-off pending list. Views built from it serve
-trial integration only.
+A figure marked with a run number comes from the final database of that
+run. Run 41 is the newest run taken to GDS and run 22 was the first. Run 41 is
+not signed off. Its detailed routing is unfinished (86,372 violations by the
+router's count after three passes), and routing, DRC, LVS, antennas, slack,
+clock slew, port skew and electrical limits are open, each with its figure in
+the sign-off pending list. Views built from it serve trial integration only.
 
 2 Hand-off views
 ================
@@ -78,24 +79,25 @@ missing. A view is rebuilt when its database, its script in
 Every view is written in an OpenROAD session of its own with one corner
 loaded, so that each view holds the delays of its own corner alone. Each
 session runs on ``VIEWS_THREADS`` threads (2 unless set), logs to ``logs/``
-beside the views and adds its time to ``times.txt``. The table gives the sessions for the base of run 22 on two
-threads, 554 s in all.
+beside the views and adds its time to ``times.txt``. The table gives the
+sessions for the base of run 41 on two threads, 512 s in all. The GDS is a
+copy and has no session.
 
 ============================  ==========  ========
 View                          Size        Time (s)
 ============================  ==========  ========
-``tdec.gds``                  174.7 MB    under 1
-``tdec.lef``                  46.7 kB     13
-``tdec.v``, ``tdec_pg.v``     24.4 MB,    7
-                              47.3 MB
-``tdec_ss_100C_1v60.spef``    166.1 MB    72
-``tdec_tt_025C_1v80.spef``    163.8 MB    69
-``tdec_ff_n40C_1v95.spef``    162.1 MB    68
-``tdec_ss_100C_1v60.lib``     132.5 kB    56
-``tdec_tt_025C_1v80.lib``     132.4 kB    58
-``tdec_ff_n40C_1v95.lib``     132.4 kB    60
-``tdec_func.sdc``             86.8 kB     78
-``tdec_shift.sdc``            86.4 kB     71
+``tdec.gds``                  168.3 MB    under 1
+``tdec.lef``                  46.6 kB     21
+``tdec.v``, ``tdec_pg.v``     24.3 MB,    8
+                              46.5 MB
+``tdec_ss_100C_1v60.spef``    162.7 MB    78
+``tdec_tt_025C_1v80.spef``    160.6 MB    67
+``tdec_ff_n40C_1v95.spef``    159.0 MB    68
+``tdec_ss_100C_1v60.lib``     132.4 kB    50
+``tdec_tt_025C_1v80.lib``     132.4 kB    51
+``tdec_ff_n40C_1v95.lib``     132.4 kB    56
+``tdec_func.sdc``             87.4 kB     56
+``tdec_shift.sdc``            87.0 kB     57
 ============================  ==========  ========
 
 2.3 Parasitics
@@ -110,8 +112,8 @@ read from the folder ``VIEWS_RULES_eco`` (``build/kit/rcx`` unless set) under
 the kit's file names.
 
 Read back at ss from the views alone (``tdec.v``, the ss SPEF and
-``tdec_func.sdc``), run 22 gives a setup WNS of -2.680 ns and a hold WNS of
--0.985 ns, against -2.681 and -0.996 ns in sign-off's own extraction.
+``tdec_func.sdc``), run 41 gives a setup WNS of -2.503 ns and a hold WNS of
+-0.919 ns, against -2.490 and -0.955 ns in sign-off's own extraction.
 
 2.4 Timing models
 -----------------
@@ -123,8 +125,11 @@ transition, and clock-to-output delays are tables over the output load.
 
 The port drivers of the constraints are left out, because
 ``write_timing_model`` counts the clock port's driver into every arc. On run
-22 at ss the drivers made clock-to-output up to 0.10 ns longer and moved setup
-and hold by up to 0.48 ns. The models carry no on-chip variation either, since
+41 at ss the drivers made clock-to-output 0.131 ns longer on ``clk`` and
+2.917 ns longer on ``pclk``, and moved setup and hold by up to 0.853 and
+2.871 ns. The ``pclk`` input buffer of run 41 is placed about 1 mm from its
+pin, so the port drives 0.41 pF of wire, and the models give ``pclk`` an input
+capacitance of 0.417 pF. The models carry no on-chip variation either, since
 ``write_timing_model`` leaves the derates out (a late derate of 1.5 gave the
 same model as 1.05). The integrating level applies its own derate to the
 model's arcs.
@@ -133,22 +138,22 @@ In functional mode ``scan_en`` and ``scan_mode`` are held at 0, so they and
 ``scan_out`` have no arcs. The unread inputs ``apb_paddr[1:0]`` and
 ``car_data[43]`` have none either. Shift timing at the integrating level uses
 the netlist with its SPEF and ``tdec_shift.sdc``. No port path passes an SRAM
-pin (read back at ss on run 22), so the models do not rest on the SRAM's
+pin (read back at ss on run 41), so the models do not rest on the SRAM's
 typical view. A model session stops when a driver with a load has no
 parasitics in the SPEF.
 
-The table gives the range of the arcs of run 22's models, with clock-to-output
+The table gives the range of the arcs of run 41's models, with clock-to-output
 at the smallest load, in ns from the edge at the clock port.
 
 =====  ===============  ================  ================  ================
 Clock  Arc              ss                tt                ff
 =====  ===============  ================  ================  ================
-clk    clock to output  8.368 to 10.457   4.524 to 5.652    2.894 to 3.615
-clk    setup            -6.033 to -0.348  -3.367 to -0.396  -2.224 to -0.323
-clk    hold             3.257 to 6.111    1.866 to 3.395    1.239 to 2.255
-pclk   clock to output  4.109 to 6.664    2.246 to 3.615    1.476 to 2.329
-pclk   setup            -3.389 to 6.786   -1.956 to 3.608   -1.252 to 2.357
-pclk   hold             -1.886 to 3.503   -1.186 to 1.995   -0.833 to 1.264
+clk    clock to output  6.186 to 7.443    3.329 to 3.972    2.140 to 2.553
+clk    setup            -4.121 to 1.661   -2.294 to 0.702   -1.487 to 0.375
+clk    hold             0.909 to 4.226    0.548 to 2.329    0.375 to 1.498
+pclk   clock to output  4.684 to 6.542    2.515 to 3.465    1.625 to 2.191
+pclk   setup            -3.034 to 4.466   -1.728 to 2.152   -1.083 to 1.298
+pclk   hold             0.092 to 3.346    -0.354 to 1.817   -0.316 to 1.149
 =====  ===============  ================  ================  ================
 
 2.5 Constraints
@@ -164,9 +169,9 @@ sign-off.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The written files express this as a ``-reference_pin`` on the clock pin of the
-register nearest that mean at ss, in run 22
-``g_worker[3].u_siso/stack[725]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_regs/hold_wdata[15]$_DFFE_PP_/CLK`` for ``pclk``. Sign-off finds the
+register nearest that mean at ss, in run 41
+``g_worker[3].u_siso/llr1_pair[129]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_regs/apb_pslverr$_DFFE_PN0P_/CLK`` for ``pclk``. Sign-off finds the
 reference again at every corner, so at tt and ff the written files are an
 approximation. The SRAM derate names the kit's SRAM library
 (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), which the reading
@@ -180,7 +185,7 @@ session must load under that name.
 
 The function and clock of every port are specified in "Ports, registers and
 reset behaviour of tdec", section 1. The table gives where the pins lie on
-the outline of run 22, which the ECO keeps. Spans are those of the pin
+the outline of run 41, which the ECO keeps. Spans are those of the pin
 centres.
 
 =====  =====  =====  =====================  ================================================
@@ -230,9 +235,13 @@ period in both modes. The constraints drive every input with
 ``sky130_fd_sc_hd__buf_2`` and load every output with 20 fF. No path runs from
 an input port to an output port, and the APB outputs come from registers.
 
-Sign-off allows the port registers of one clock to spread 0.5 ns about the
-mean. In run 22 the ``clk`` port registers spread 0.655 ns at ss, so a port
-budget there can be short by up to 0.155 ns until that item is closed.
+Sign-off allows the port registers to spread about the mean of their clock
+by 0.5 ns on ``clk`` and 0.6 ns on ``pclk`` in functional mode, and by 1.2 ns
+in shift. In run 41 at ss the spread is 0.556 ns on ``clk`` (2 of 92 port
+registers over), 0.639 ns on ``pclk`` (7 of 81) and 1.422 ns on ``clk`` in
+shift (1 of 100), so a port budget there can be short by up to 0.056, 0.039
+and 0.222 ns until that item is closed. The spread is within the limits at tt
+and ff.
 
 4 Clocks and resets
 ===================
@@ -243,21 +252,27 @@ budget there can be short by up to 0.155 ns until that item is closed.
 The port budgets and the models count from the mean clock arrival at the
 block's registers, so the integrating level must clock its own registers at
 the ports to match that arrival. The table gives the clocks and the arrival in
-run 22, measured from the clock port.
+run 41, measured from the clock port.
 
 =====  =========  ==========  ====================  =======================
 Clock  func (ns)  shift (ns)  Uncertainty (ns)      Mean arrival (ns),
-                              setup, hold           ss, tt, ff (run 22)
+                              setup, hold           ss, tt, ff (run 41)
 =====  =========  ==========  ====================  =======================
-clk    12.5       40          0.375, 0.05           7.360, 4.037, 2.611
-pclk   20         40          0.6, 0.05             3.453, 1.922, 1.253
+clk    12.5       40          0.375, 0.05           5.415, 2.951, 1.915
+pclk   20         40          0.6, 0.05             6.989, 3.752, 2.342
 =====  =========  ==========  ====================  =======================
 
 In functional mode ``clk`` and ``pclk`` are asynchronous. Every crossing is a
 four-phase handshake on held data, bounded by ``set_max_delay 12.5
 -ignore_clock_latency`` and without a hold check. In shift both pins take one
-tester clock and the clocks are related. Run 22 has 2.405 ns of clock skew and
-a clock slew of 1,338 ps at tt, both open.
+tester clock and the clocks are related. Run 41 has 2.386 ns of clock skew,
+and its clock slew of 855 ps at tt (65 of 13,804 clock pins over 150 ps) is
+open.
+
+The arrivals are timed with the constraints' ``buf_2`` driving the clock port.
+On ``pclk`` in run 41 that driver carries the 0.41 pF of wire to the input
+buffer (section 2.4) and adds 2.482 ns to the late arrival at ss, which the
+models leave out.
 
 4.2 Resets
 ----------
@@ -312,24 +327,21 @@ met4   straps over the cell rows      1.6          a pair every 54.28 um in the
 met1   cell rails                     0.48         every row
 =====  =============================  ===========  ======================================
 
-In run 22, 70 met5 straps of each net reach both die edges, 66 regular and 4
+In run 41, 70 met5 straps of each net reach both die edges, 66 regular and 4
 over the SRAM rings. The kit has no metal above met5, so the integrating
 level joins the straps at their ends on the east and west edges.
 
 5.2 IR drop
 -----------
 
-Sign-off measured a static IR drop of 0.856% (15.4 mV) on run 22, with 6 mW
-taken for each SRAM. Run 22 had a met4 pair every 54.28 um in the spine as
-well. On the clock-tree database of run 33 with the same current, the flow's
-own analysis gave 0.92% for run 22's grid and 0.95% for the present one, so
-the figure is expected to rise by a few hundredths of a point until sign-off
-measures it again. That figure assumes ideal feed points at both ends of
+Sign-off measured a static IR drop of 0.863% (15.5 mV) on run 41, with 6 mW
+taken for each SRAM. The worst rail is VSS, at the macro of ``u_chan3``, and
+VDD reaches 0.859%. That figure assumes ideal feed points at both ends of
 every met5 strap that reaches the east or west die edge, 1 um inside the edge,
 140 for each net (``signoff/power_sources.toml``, written by
 ``scripts/power_sources.tcl`` from the grid). The integrating level's drop up
 to those points adds to the block's, and the 2% limit for each rail is shared
-between the levels. With the block at 0.856% the integrating level has 1.144%
+between the levels. With the block at 0.863% the integrating level has 1.137%
 left, provided it feeds every strap at both ends. The block's drop with fewer
 or one-sided feeds has not been measured.
 
@@ -368,16 +380,15 @@ capture       1              0            act and release with       one tester 
 ============  =============  ===========  =========================  ===================
 
 Each chain ends in an AND gate with ``scan_mode``, so ``scan_out`` is low
-while ``scan_mode`` is low. In run 22 chains 0 to 2 hold 1,726 flops and
+while ``scan_mode`` is low. In run 41 chains 0 to 2 hold 1,726 flops and
 chains 3 to 7 hold 1,725, and one lockup latch (``dlxtn``) in chain 0 sits
 where the chain passes from ``pclk`` to ``clk`` flops. A chain shifts in as
 many cycles as it has flops. The flow writes the chain description (position,
 instance and domain of every element) to
 ``build/flow/reports/sky130hd/tdec/base/scan_chains.txt``, as "Implementation
 flow of tdec", section 6.3, describes, and it is not among the views. The
-shift simulation through every chain passes on run 22's routed netlist. In run
-22's database each ``scan_out`` is driven by its AND gate. The flow has since
-added a ``buf_4`` port buffer there, which no routed run includes yet.
+shift simulation through every chain passes on run 41's routed netlist. In run
+41 each ``scan_out`` is driven by a ``buf_4`` port buffer after its AND gate.
 
 8 Kit update
 ============
