@@ -711,8 +711,10 @@ Extraction               the base's final database on the updated rules,
                          and capacitance with allowed cells only, and
                          legalization with unchanged cells locked, between
                          an incremental global route's start and end
-``eco/route.tcl``        detailed routing, antenna repair in up to three
-                         rounds, and fill
+``eco/route.tcl``        detailed routing, antenna repair in up to
+                         ``ECO_ANTENNA_ROUNDS`` rounds, and fill; while the
+                         base is not clean, one pass and no antenna round
+                         (``eco/eco.mk``)
 GDS                      ORFS's own target, from a work folder of its own
 =======================  ==================================================
 
@@ -723,6 +725,10 @@ and a four-input gate with one inverted input, which keeps the instance name
 and fits the old footprint. ``scripts/changed_cells.tcl`` counts added,
 removed, resized and moved standard cells against the base, taps, fill and
 decap aside, and fails over 8%. On run 22's database the edit stage changed
-5.10% of the cells (3,261 added, 2,718 resized), most of them hold buffers
-for the base's own misses, and left no banned instance. Its detailed routing
-was stopped in the first pass, so no routed ECO exists yet.
+5.10% of the cells (3,261 added, 2,718 resized). On run 41's it replaced
+1,262 banned instances and changed 6.366% (4,958 added, 2,435 resized), most
+of them hold buffers for the base's own misses, and left no banned instance.
+The edit took 6 minutes and the incremental global route after it about 20
+on one thread. One pass of detailed routing (22 minutes at twelve threads)
+left 243,887 violations on a base with 86,372, and the ECO's sign-off is
+open on the same checks as the base's (record 09).

@@ -19,7 +19,9 @@ as are runs 34 and 35, which repeated run 33.
 detailed routing in the DRC column, "detail route 2" after two. "GDS, sign-off" gives the figures of the
 whole sign-off run on the GDS: WNS on ``clk`` in mode func with the
 sign-off's extraction, the worst hold over both modes and three corners,
-the DRC deck's markers and the cell area of the final database.
+the DRC deck's markers and the cell area of the final database. "ECO,
+sign-off" gives the same for the kit-update ECO on that database, on the
+updated kit.
 
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
 Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area    Record
@@ -68,6 +70,7 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 40     c123c2d   detail route 2  -       -       -       11570     93028   -       ``08_routing_budget.rst``
 41     42049dd   detail route 3  -       -       -       11570     86372   -       ``09_routed_base.rst``
 41     42049dd   GDS, sign-off   -2.490  -       -1.054  11570     18799   967397  ``09_routed_base.rst``
+41     42049dd   ECO, sign-off   -10.00  -       -1.095  -         36488   991900  ``09_routed_base.rst``
 42     240901f*  global route    -0.621  -1.626  -0.006  9909      -       -       ``09_routed_base.rst``
 43     a1736da   global route    0.000   0.000   0.018   7482      -       -       ``09_routed_base.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================

@@ -18,3 +18,23 @@ tdec-base,setup_slack_ns,-2.48976
 tdec-base,synth_cells,105314
 tdec-base,timed_endpoints,58277
 tdec-base,wire_length_um,5.366e+06
+tdec-eco,bench_halfiter_cycles,543
+tdec-eco,bench_idle_from_ns,396293
+tdec-eco,bench_idle_to_ns,421288
+tdec-eco,bench_steady_from_ns,123331
+tdec-eco,bench_steady_to_ns,392931
+tdec-eco,bench_throughput_mbps,77.15
+tdec-eco,cell_area_um2,991900
+tdec-eco,changed_cells_pct,7.10663
+tdec-eco,core_area_um2,4.66097e+06
+tdec-eco,die_area_um2,4.70518e+06
+tdec-eco,excepted_endpoints,180
+tdec-eco,exceptions,12
+tdec-eco,hold_slack_ns,-1.09494
+tdec-eco,max_delays_ns,12.5
+tdec-eco,period_ns,12.5
+tdec-eco,power_mw,188.965
+tdec-eco,setup_slack_ns,-10.0044
+tdec-eco,synth_cells,105314
+tdec-eco,timed_endpoints,58277
+tdec-eco,wire_length_um,5.89185e+06

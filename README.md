@@ -9,13 +9,13 @@ blocks leave on a 32-bit stream with a status word, and software controls the
 block over APB3. The block is hardened flat in sky130hd at 80 MHz with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Routed layout of run 22](doc/tdec_routed.png)
+![Routed layout of run 41](doc/tdec_routed.png)
 
-The picture shows run 22, the last run taken to GDS (commit 547817e), after
-two passes of detailed routing, with the router's remaining violations
-marked: two rows of five SRAMs turned by 90 degrees, the logic spine between
-them, and the channels between the columns, which hold logic only in a strip
-beside each mouth.
+The picture shows run 41, the last run taken to GDS (flow of commit
+c123c2d, finished by 42049dd), after three passes of detailed routing: two
+rows of five SRAMs turned by 90 degrees, the logic spine between them, and
+the channels between the columns, which hold logic only in a strip beside
+each mouth.
 
 ## Status
 
@@ -26,68 +26,79 @@ routing, DRC, LVS, antennas, routed slack and hold, clock slew and port
 skew, and electrical limits stay open, each with its figure in
 `signoff/pending`.
 
-The last whole sign-off run is run 22 (commit 547817e): SIGNOFF OPEN, with 23
-checks passing, among them gate-level simulation, equivalence, crossings,
-placement, macros, the power grid, static IR drop, parasitics and corners.
-Since then:
+The last whole sign-off run is run 41 (commit 42049dd, `make signoff
+SIGNOFF_FLAGS=--record`, record `runs/09_routed_base.rst`): SIGNOFF OPEN
+for `tdec-base`, with 21 checks and the goals passing, among them
+gate-level simulation, equivalence, crossings, placement, macros, the power
+grid, static IR drop, parasitics and corners, and SIGNOFF OPEN for
+`tdec-eco` with 22. Its stages through global routing were reused from run
+40 by their stamps, so it was not a clean checkout. Since run 22, the
+previous sign-off run:
 
 - A routing budget by region and layer (`scripts/routing_budget.tcl`,
-  `runs/08_routing_budget.rst`) showed the spine short on met3 under columns
-  c1 to c3 and half the overflow over the macros. Synthesis for area, macro
-  rows at the core edges, fences for the workers and other placer modes
-  did not lower the overflow. Less capacity held back on met3 and met4 did:
-  with the margins kept for routing and half the spine's met4 straps, run 38
-  (commit 1d43b9e) ended global routing at 14,825 against 25,457
-  (`doc/tdec_congestion.png`), and two passes of detailed routing left
-  116,565 violations against 123,812.
-- The clock tree was rebuilt as a trunk along the spine with the unit gates
-  at their registers (commit c123c2d). At the tree stage it meets clock
-  slew, port skew and both gate enables, removes the shift-mode hold misses
-  on run 22's placement, and on run 38's placement it took global routing
-  from 14,825 to 11,064 (run 39). Run 40, the committed flow of c123c2d,
-  ends global routing at 11,570, and two passes of detailed routing leave
-  93,028 violations; it was stopped in its third pass and has no routed
-  database.
+  `runs/08_routing_budget.rst`) showed the spine short on met3 under
+  columns c1 to c3 and half the overflow over the macros. Less capacity
+  held back on met3 and met4 and a clock tree built as a trunk along the
+  spine took global routing from 25,457 to 11,570 of overflow (run 40), and
+  three passes of detailed routing from 115,287 to 86,372 violations (run
+  41). Against run 22, the trunk tree lowers the clock slew at tt from
+  1,338 to 855 ps and the worst shift-mode hold miss from -3.599 to -1.054
+  ns, and its insertion is 4.6 to 6.9 ns against 6.7 to 9.0.
 - The kit update is a script (`flow/kit_update.tcl`) and the ECO a set of
-  stages in `eco/` with its own sign-off configuration. On run 22's database
-  the edit stage replaced all 1,446 banned instances with 5.10% of the cells
-  changed; the ECO has not been routed, so it has no sign-off yet.
+  stages in `eco/` with its own sign-off configuration. On run 41 it
+  replaced all 1,262 banned instances, changed 6.4% of the cells and
+  cleared the hold misses of functional mode but for two endpoints. Its one
+  pass of detailed routing left the route dirtier than the base's, so its
+  sign-off is OPEN on the same checks, with setup lost on detoured nets.
+- The placement's repair for the former design-wide transition limit of
+  0.75 ns cost about 51,000 um2 of cells. With the kit's 1.5 ns and the
+  SRAM pins held to 0.75 ns by the flow's view, global routing ends at
+  7,482 of overflow on run 40's floorplan, with slack met after the tree
+  (run 43). Commit a1736da takes this into the flow; no full run of it has
+  been made, so the figures below are from the flow before it.
 - `make views` writes the hand-off views, and `doc/integration.rst` gives
-  the integration notes. No release is tagged.
+  the integration notes. No release is tagged, since no clean-checkout
+  `make signoff` has given the figures below.
 
 The table gives each target against the measured result, at the slow corner
 unless stated. Sources name the run of `runs/runs.rst` and its commit.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Longest half-iteration | 580 cycles | 543 (W = 12), 555 (W = 24) | bench and `tests/halfiter_bound.sh`, CI run of 1d43b9e |
-| Throughput, cap 4, early stop off | 71 Mbit/s | 77.15 Mbit/s | bench, workload run, CI run of 1d43b9e |
-| Bench runs | all pass | 16 of 16 items | sign-off `bench`, CI run of 1d43b9e |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 75% | sign-off `mutants`, CI run of 1d43b9e |
-| Line and branch coverage | 90% | passes (3 of 3 items) | sign-off `coverage`, CI run of 1d43b9e |
-| No unknown output after reset, and after a cap-1 block from unknown memories | none | none | `tests/xprop_reset.sh`, CI run of 1d43b9e |
-| Synthesized cells, buffers and ties aside | 120,000 (1.5 x 80,000) | 100,430 | sign-off `size`, run 22 (547817e) |
-| Placed cells | about 40,000 (estimate) | 117,329 after the clock tree; planned size corrected in the specification, section 13.3 | run 22 (547817e) |
-| Outline | die 4.67 to 4.706 mm2 | 4.705 mm2, frozen | `scripts/utilization.tcl`, run 38 (1d43b9e) |
-| Utilization by the specification's rule | 46% at RTL freeze | 45.49% in the frozen outline | `scripts/utilization.tcl`, run 38 (1d43b9e) |
-| Metric loop slack | 0.5 ns | 1.877 ns (maximum RC with the kit update, wires from the placement) | `scripts/loop_margin.tcl`, run 22 (547817e) |
-| Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch; shift passes on the routed netlist | `tests/scan_shift.sh`, run 22 (547817e) |
-| Gated flops | 90% | 99.56% | `scripts/gated_flops.tcl`, run 22 (547817e) |
-| Idle standard-cell power against the workload's | 15% | 1.47% (3.132 of 212.742 mW, typical corner) | `scripts/idle_power.tcl`, run 22 (547817e) |
-| Instances of the families the kit update bans | 5% | 1,446 (1.232%) | `scripts/banned_cells.tcl`, run 22 (547817e) |
-| Setup WNS, func | 0 | -2.681 ns at ss (+2.479 tt, +4.102 ff) | sign-off `slack`, run 22 (547817e) |
-| Hold, func and shift | 0 | -0.996 and -3.599 ns at ss, misses at every corner | sign-off `slack`, run 22 (547817e) |
-| Static IR drop | 2% | 0.856% (15.4 mV) | sign-off `ir`, run 22 (547817e) |
-| Clock slew, tt | 150 ps | 1,338 ps routed (run 22); 132 ps at the tree stage with the trunk tree | sign-off `clocks`, run 22 (547817e); `scripts/clock_report.tcl`, run 39 (c123c2d) |
-| Port skew on clk, ss | 0.5 ns | 0.655 ns routed (run 22); 0.347 ns at the tree stage with the trunk tree | sign-off `clocks`, run 22 (547817e); `scripts/clock_report.tcl`, run 39 (c123c2d) |
-| Unit-gate enable slack, ss | 0 or more | -0.850 and -0.231 ns routed (run 22); +0.126 and +0.474 ns at the tree stage with the trunk tree | `scripts/clock_report.tcl`, run 22 (547817e) and run 39 (c123c2d) |
-| Global route overflow | 0 | 11,570 | run 40 (c123c2d) |
-| Detailed routing violations | 0 | 93,028 after two passes (router) | run 40 (c123c2d) |
-| DRC markers | 0 | 25,727 | sign-off `drc`, run 22 (547817e) |
-| LVS | clean | 3,774 shorts, no opens | sign-off `lvs`, run 22 (547817e) |
-| Antenna | 0 | 1,101 nets over the ratio | sign-off `antenna`, run 22 (547817e) |
-| Changed instances in the kit-update ECO | 8% | 5.10% (edit stage only, not routed) | `scripts/changed_cells.tcl` on run 22's database, c14dfdc |
-| Banned instances after the ECO | 0 | 0 (edit stage only) | `scripts/banned_cells.tcl` on run 22's database, c14dfdc |
+| Longest half-iteration | 580 cycles | 543 (W = 12), 555 (W = 24) | bench and `tests/halfiter_bound.sh`, run 41 (42049dd) |
+| Throughput, cap 4, early stop off | 71 Mbit/s | 77.15 Mbit/s | bench, workload run, run 41 (42049dd) |
+| Bench runs | all pass | 16 of 16 items | sign-off `bench`, run 41 (42049dd) |
+| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 75% | sign-off `mutants`, run 41 (42049dd) |
+| Line and branch coverage | 90% | 99.6%, 99.1% | sign-off `coverage`, run 41 (42049dd) |
+| No unknown output after reset, and after a cap-1 block from unknown memories | none | none | `tests/xprop_reset.sh`, run 41 (42049dd) |
+| Synthesized cells, buffers and ties aside | 120,000 (1.5 x 80,000) | 100,429 | sign-off `size`, run 41 (42049dd) |
+| Placed cells | about 40,000 (estimate) | 116,131 at the final database; planned size corrected in the specification, section 13.3 | sign-off, run 41 (42049dd) |
+| Outline | die 4.67 to 4.706 mm2 | 4.705 mm2, frozen | sign-off goal `die_area_um2`, run 41 (42049dd) |
+| Utilization by the specification's rule | 46% at RTL freeze | 45.71% in the frozen outline | `scripts/utilization.tcl`, run 41 (42049dd) |
+| Metric loop slack | 0.5 ns | 1.772 ns (maximum RC with the kit update, wires from the placement) | `scripts/loop_margin.tcl`, run 41 (42049dd) |
+| Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch; shift passes on the routed netlist | `tests/scan_shift.sh`, run 41 (42049dd) |
+| Gated flops | 90% | 99.56% | `scripts/gated_flops.tcl`, run 41 (42049dd) |
+| Idle standard-cell power against the workload's | 15% | 0.76% (1.557 of 204.555 mW, typical corner) | `scripts/idle_power.tcl`, run 41 (42049dd) |
+| Instances of the families the kit update bans | 5% | 1,262 (1.087%) | `scripts/banned_cells.tcl`, run 41 (42049dd) |
+| Setup WNS, func | 0 | -2.490 ns at ss (+2.545 tt, +3.969 ff) | sign-off `slack`, run 41 (42049dd) |
+| Hold, func and shift | 0 | -0.955 and -1.054 ns at ss, misses at every corner | sign-off `slack`, run 41 (42049dd) |
+| Static IR drop | 2% | 0.863% (15.5 mV) | sign-off `ir`, run 41 (42049dd) |
+| Clock slew, tt | 150 ps | 855 ps at 65 of 13,804 pins | sign-off `clocks`, run 41 (42049dd) |
+| Port skew, ss | clk 0.5 ns, pclk 0.6 ns | clk 0.556 ns, pclk 0.639 ns | sign-off `clocks`, run 41 (42049dd) |
+| Unit-gate enable slack, ss | 0 or more | workers +0.720 to +4.458 ns; channel buffer -1.024, front end -0.235, output -0.664, crossbar -1.635 ns | `scripts/clock_report.tcl`, run 41 (42049dd) |
+| SRAM address and mask pin slew, ss | 0.75 ns (the flow's) | 4.882 ns, 43 of 220 pins over | `scripts/sram_slew.tcl` on run 41 (a1736da) |
+| Global route overflow | 0 | 11,570 (run 41); 7,482 with the kit's slew limit (run 43, a1736da, not routed) | run 40 (c123c2d) |
+| Detailed routing violations | 0 | 86,372 after three passes (router); 36,350 by the sign-off's routing check | run 41 (42049dd) |
+| DRC markers | 0 | 18,799 | sign-off `drc`, run 41 (42049dd) |
+| LVS | clean | 3,929 shorts, no opens; 2,389 wires on the SRAMs' inner met1 | sign-off `lvs`, run 41 (42049dd) |
+| Antenna | 0 | 1,267 nets over the ratio | sign-off `antenna`, run 41 (42049dd) |
+| Kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks and the goals pass (frozen floorplan, pins, clock tree and grid among them); routing, antenna, DRC, LVS, slack, clocks and electrical open | `make signoff`, `tdec-eco`, run 41 (42049dd) |
+| Changed instances in the kit-update ECO | 8% | 7,393 (6.366% by `scripts/changed_cells.tcl`; 7.107% by the sign-off goal, which counts a moved resized cell twice) | run 41's ECO (42049dd) |
+| Banned instances after the ECO | 0 | 0 | `scripts/banned_cells.tcl`, run 41's ECO (42049dd) |
+| ECO: gated flops, idle power | 90%, 15% | 99.56%; 0.75% (1.607 of 213.893 mW) | own scripts, run 41's ECO (42049dd) |
+| ECO: metric loop slack | 0.5 ns | 1.922 ns (wires from the placement) | `scripts/loop_margin.tcl`, run 41's ECO (42049dd) |
+| ECO: setup and hold, ss | 0 | setup -10.004 ns at 208 endpoints after one pass of rerouting; hold -0.142 ns (func, 2 endpoints), -1.095 ns (shift) | sign-off `slack`, run 41's ECO (42049dd) |
+| ECO: static IR drop | 2% | 0.877% | sign-off `ir`, run 41's ECO (42049dd) |
 
 RTL freeze stands on the RTL of commit 2ac9d70, with one change for a reason
 from a report: the channel buffer's gate enable no longer depends on
@@ -96,12 +107,13 @@ a report, a review or a failing test.
 
 Open items, each with its figure in `signoff/pending`: routability, and with
 it DRC, LVS, antennas, routed slack and hold, clock slew and port skew, and
-electrical limits; the unit-gate enables on a routed database; the workers'
-placement by column, which the placer's fences could not hold; and the
-kit-update ECO, its sign-off and the release, which wait for a routed base.
-The specification's own turbo permutation, puncture patterns and channel
-interleaver stand in for those of IEEE 1901, which were not found, so
-decoding the standard's frames is open too.
+electrical limits; the unit-gate enables and the SRAM pin slew on a routed
+database; the workers' placement by column, which the placer's fences
+could not hold and which the measured cell area does not fit; and a
+clean-checkout `make signoff` and the `v1.0` tag. The specification's own
+turbo permutation, puncture patterns and channel interleaver stand in for
+those of IEEE 1901, which were not found, so decoding the standard's frames
+is open too.
 
 ## Layout of the repository
 
