@@ -415,7 +415,14 @@ clock-to-output arcs at ss of 8.646 to 10.837 ns on ``clk`` and 4.220 to
 6.981 ns on ``pclk``, against 8.368 to 10.457 and 4.109 to 6.664 ns on the
 installed kit.
 
-The ECO database has not been routed, so ``make views-eco`` and ``make views``
-stop at the missing input. On run 22's database the ECO's edit stage
-replaced all 1,446 banned instances, changed 5.10% of the standard cells and
-left no banned instance, and its routing was not finished.
+On run 41's database the ECO replaced all 1,262 banned instances, changed
+6.366% of the standard cells and left no banned instance. Its one pass of
+detailed routing left the route dirtier than the base's, and its sign-off is
+open on the same checks (setup -10.004 ns at ss on detoured APB nets, hold
+-0.142 ns in functional mode). ``make views-eco`` built every view of it in
+578 s. Its timing models at ss show the detours: clock-to-output runs from
+6.481 to 10.420 ns on ``clk`` and from 4.844 to 10.788 ns on ``pclk``, and the
+setup of ``apb_pwdata[13]`` against ``pclk`` reaches 12.879 ns, against 6.186 to
+7.443, 4.684 to 6.542 and at most 4.466 ns in the base's models. The ECO's
+views therefore serve a trial of the flow at the integrating level, not its
+timing.

@@ -56,8 +56,9 @@ previous sign-off run:
   7,482 of overflow on run 40's floorplan, with slack met after the tree
   (run 43). Commit a1736da takes this into the flow; no full run of it has
   been made, so the figures below are from the flow before it.
-- `make views` writes the hand-off views, and `doc/integration.rst` gives
-  the integration notes. No release is tagged, since no clean-checkout
+- `make views` writes the hand-off views, and built them for the base and
+  the ECO of run 41 (512 s and 578 s at two threads); `doc/integration.rst`
+  gives the integration notes. No release is tagged, since no clean-checkout
   `make signoff` has given the figures below.
 
 The table gives each target against the measured result, at the slow corner
@@ -149,8 +150,10 @@ sign-off run and the floorplan and scan check (`make ci-layout`, eight
 threads). `.ci/run` installs what is missing and calls it. `make signoff`
 rebuilds the design to GDS, runs the whole sign-off and then the own scripts
 on the final database, and then the same for the kit-update ECO on it
-(`make eco-signoff`). The base part took about two and a half hours for run
-22. It runs outside CI; `make signoff SIGNOFF_FLAGS=--record` also renews
+(`make eco-signoff`). From an empty work folder the flow takes about two
+hours to GDS. On run 41 the base's sign-off run and own scripts then took
+about 50 minutes, and the ECO's stages, sign-off run and figures about 1
+hour 50 minutes. It runs outside CI; `make signoff SIGNOFF_FLAGS=--record` also renews
 `runs/signoff.csv`. `make kit` derives the updated kit, `make eco` builds the
 ECO database, `make views` the hand-off views of both, and `make cases`
 regenerates the bench cases from the model.
