@@ -53,9 +53,10 @@ previous sign-off run:
 - The placement's repair for the former design-wide transition limit of
   0.75 ns cost about 51,000 um2 of cells. With the kit's 1.5 ns and the
   SRAM pins held to 0.75 ns by the flow's view, global routing ends at
-  7,482 of overflow on run 40's floorplan, with slack met after the tree
-  (run 43). Commit a1736da takes this into the flow; no full run of it has
-  been made, so the figures below are from the flow before it.
+  7,482 of overflow on run 40's floorplan, with slack met after the tree,
+  and two passes of detailed routing leave 80,902 violations against
+  93,028 (run 43). Commit a1736da takes this into the flow; no full run of
+  it has been made, so the figures below are from the flow before it.
 - `make views` writes the hand-off views, and built them for the base and
   the ECO of run 41 (512 s and 578 s at two threads); `doc/integration.rst`
   gives the integration notes. No release is tagged, since no clean-checkout
@@ -88,7 +89,7 @@ unless stated. Sources name the run of `runs/runs.rst` and its commit.
 | Port skew, ss | clk 0.5 ns, pclk 0.6 ns | clk 0.556 ns, pclk 0.639 ns | sign-off `clocks`, run 41 (42049dd) |
 | Unit-gate enable slack, ss | 0 or more | workers +0.720 to +4.458 ns; channel buffer -1.024, front end -0.235, output -0.664, crossbar -1.635 ns | `scripts/clock_report.tcl`, run 41 (42049dd) |
 | SRAM address and mask pin slew, ss | 0.75 ns (the flow's) | 4.882 ns, 43 of 220 pins over | `scripts/sram_slew.tcl` on run 41 (a1736da) |
-| Global route overflow | 0 | 11,570 (run 41); 7,482 with the kit's slew limit (run 43, a1736da, not routed) | run 40 (c123c2d) |
+| Global route overflow | 0 | 11,570 (run 41); 7,482 with the kit's slew limit (run 43, a1736da) | run 40 (c123c2d), run 43 |
 | Detailed routing violations | 0 | 86,372 after three passes (router); 36,350 by the sign-off's routing check | run 41 (42049dd) |
 | DRC markers | 0 | 18,799 | sign-off `drc`, run 41 (42049dd) |
 | LVS | clean | 3,929 shorts, no opens; 2,389 wires on the SRAMs' inner met1 | sign-off `lvs`, run 41 (42049dd) |
