@@ -2,6 +2,25 @@
 # cts.tcl    Balance, trunk rule and timing repair after the clock tree
 # ------------------------------------------------------------------------------
 
+# Clock input buffers back at their pins
+# The tree builder moves the driver of each net that it is given to the middle
+# of that net's sinks: pclk_input_buffer ended 1 mm from its pin (run 40), and
+# the port then drove 0.41 pF. Detailed placement below legalizes it again.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach port {clk pclk} {
+    set buffer [$block findInst ${port}_input_buffer]
+    if {$buffer eq "NULL"} {
+        utl::error FLW 92 "cts: no ${port}_input_buffer"
+    }
+    set master [$buffer getMaster]
+    lassign [lrange [[$block findBTerm $port] getFirstPinLocation] 1 2] pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 source $::env(TDEC_FLOW_DIR)/clock_balance.tcl
 source $::env(TDEC_FLOW_DIR)/clock_slew.tcl
 
