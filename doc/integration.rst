@@ -272,7 +272,9 @@ open.
 The arrivals are timed with the constraints' ``buf_2`` driving the clock port.
 On ``pclk`` in run 41 that driver carries the 0.41 pF of wire to the input
 buffer (section 2.4) and adds 2.482 ns to the late arrival at ss, which the
-models leave out.
+models leave out. The tree builder had moved that buffer to the middle of
+its sinks. The flow puts both clock input buffers back beside their pins
+since commit cb5ae64, which no routed run includes yet.
 
 4.2 Resets
 ----------

@@ -377,9 +377,14 @@ Pass 2 was still running when this record was committed.
 Not run: a full run of commit a1736da from synthesis, antenna repair in any
 routed run, a timing ECO for setup on the base, the metric loop on routed
 wires, a clean-checkout ``make signoff``, and the ``v1.0`` tag. The ECO's
-views were built (``make views-eco``) but not read back. The pclk input
-buffer of run 41 sits 1 mm from its pin after the clock tree stage
-(``clock_root.tcl`` places it at 495.65, 5.44 um, and run 40's tree
-database has it at 672.52, 791.52 um); the step that moves it is not yet
-found, and the port then drives 0.41 pF, which adds 2.48 ns to pclk's
-arrival at ss (integration notes, section 4.1).
+views were built (``make views-eco``) but not read back.
+
+The pclk input buffer of run 41 sits 1 mm from its pin, so the port drives
+0.41 pF, which adds 2.48 ns to pclk's arrival at ss (integration notes,
+section 4.1). A session of its own on run 40's placement found the cause:
+``flow/clock_root.tcl`` places the buffer at (495.65, 5.44) um, and
+``clock_tree_synthesis`` moves the driver of each net in ``-clk_nets`` to the
+middle of its sinks, here to (681.60, 798.20) um. ``flow/cts.tcl`` now puts
+both clock input buffers back at their pins before the balancing, and the
+final detailed placement leaves pclk's at (494.04, 21.76) um (commit
+cb5ae64). No routed run has it yet.
