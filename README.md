@@ -110,7 +110,9 @@ a report, a review or a failing test.
 Open items, each with its figure in `signoff/pending`: routability, and with
 it DRC, LVS, antennas, routed slack and hold, clock slew and port skew, and
 electrical limits; the unit-gate enables and the SRAM pin slew on a routed
-database; the workers' placement by column, which the placer's fences
+database; the pclk input buffer, which the tree builder moved 1 mm from its
+pin in run 41 and which the flow puts back since commit cb5ae64, not yet in
+a routed run; the workers' placement by column, which the placer's fences
 could not hold and which the measured cell area does not fit; and a
 clean-checkout `make signoff` and the `v1.0` tag. The specification's own
 turbo permutation, puncture patterns and channel interleaver stand in for
