@@ -99,7 +99,10 @@ Clock tree      ``PRE_CTS_TCL``                 ``flow/pre_cts.tcl``: padding, a
                                                 clkbuf_16 at each clock pin, the
                                                 trunk and its taps (section 10)
 Clock tree      ``SKIP_CTS_REPAIR_TIMING``,     1 and ``flow/cts.tcl``, which
-                ``POST_CTS_TCL``                balances the branches, repairs
+                ``POST_CTS_TCL``                puts the clock input buffers
+                                                back at their pins (the tree
+                                                builder moves them), balances
+                                                the branches, repairs
                                                 clock slew, puts the trunk rule
                                                 on, reads the constraints again
                                                 with the tree built and repairs
