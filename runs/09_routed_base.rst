@@ -371,8 +371,9 @@ is the spine's horizontal shortage seen elsewhere.
 Run 43's detailed routing went on at four threads beside the sign-off
 runs, so its counts are not comparable pass for pass with run 41's twelve
 threads: pass 0 left 121,078 violations (run 41: 136,896) in 59 minutes,
-and pass 1 left 80,902 (run 41: 93,028) in 61 minutes, 11 to 13% fewer.
-Pass 2 was still running when this record was committed.
+pass 1 left 80,902 (run 41: 93,028) in 61 minutes, and pass 2 left 76,247
+(run 41: 86,372) in 57 minutes, 11 to 13% fewer after each pass. The run
+was stopped after its third pass, before the finish stage.
 
 Not run: a full run of commit a1736da from synthesis, antenna repair in any
 routed run, a timing ECO for setup on the base, the metric loop on routed

@@ -73,4 +73,5 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 41     42049dd   ECO, sign-off   -10.00  -       -1.095  -         36488   991900  ``09_routed_base.rst``
 42     240901f*  global route    -0.621  -1.626  -0.006  9909      -       -       ``09_routed_base.rst``
 43     a1736da   global route    0.000   0.000   0.018   7482      -       -       ``09_routed_base.rst``
+43     a1736da   detail route 3  -       -       -       7482      76247   -       ``09_routed_base.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================

@@ -54,8 +54,8 @@ previous sign-off run:
   0.75 ns cost about 51,000 um2 of cells. With the kit's 1.5 ns and the
   SRAM pins held to 0.75 ns by the flow's view, global routing ends at
   7,482 of overflow on run 40's floorplan, with slack met after the tree,
-  and two passes of detailed routing leave 80,902 violations against
-  93,028 (run 43). Commit a1736da takes this into the flow; no full run of
+  and three passes of detailed routing leave 76,247 violations against
+  86,372 (run 43). Commit a1736da takes this into the flow; no full run of
   it has been made, so the figures below are from the flow before it.
 - `make views` writes the hand-off views, and built them for the base and
   the ECO of run 41 (512 s and 578 s at two threads); `doc/integration.rst`
