@@ -9,7 +9,7 @@ CONFIG  := signoff/tdec.toml
 
 .PHONY: all cases model-check own-tests function early check-floorplan loop-margin \
         ci ci-function ci-layout power-activity gated-flops banned-cells utilization \
-        idle-power figures signoff check-floorplan-final loop-margin-final scan-shift \
+        idle-power figures signoff signoff-base check-floorplan-final loop-margin-final scan-shift \
         clock-report sram-slew routing-budget
 
 all: ci
@@ -96,11 +96,18 @@ SIGNOFF_OWN = own-tests scan-shift check-floorplan-final clock-report sram-slew 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures.
 SIGNOFF_FLAGS ?=
 
+# The base's sign-off and own scripts run beside the ECO's stages, which read
+# only the base's final database; the ECO's sign-off follows.
 signoff: finish
 	rc=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tdec-base || rc=1; \
-	$(MAKE) -k $(SIGNOFF_OWN) FIGURE_ODB=$(abspath $(FINAL_ODB)) POWER_SPEF=$(abspath $(FINAL_SPEF)) || rc=1; \
+	$(MAKE) -k -j2 --output-sync=recurse signoff-base eco || rc=1; \
 	$(MAKE) eco-signoff || rc=1; \
+	exit $$rc
+
+signoff-base: finish
+	rc=0; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/tdec-base || rc=1; \
+	$(MAKE) -j1 -k $(SIGNOFF_OWN) FIGURE_ODB=$(abspath $(FINAL_ODB)) POWER_SPEF=$(abspath $(FINAL_SPEF)) || rc=1; \
 	exit $$rc
 
 check-floorplan-final:
