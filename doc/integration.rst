@@ -19,11 +19,13 @@ the installed kit. The ECO is the kit-update ECO on the frozen base (section
 is kept in the repository.
 
 A figure marked with a run number comes from the final database of that
-run. Run 41 is the newest run taken to GDS and run 22 was the first. Run 41 is
-not signed off. Its detailed routing is unfinished (86,372 violations by the
-router's count after three passes), and routing, DRC, LVS, antennas, slack,
-clock slew, port skew and electrical limits are open, each with its figure in
-the sign-off pending list. Views built from it serve trial integration only.
+run. Run 49, the clean-checkout run of the release, is the newest run taken
+to GDS. It repeats run 44 to the figure on the same flow inputs, run 41 is
+the one before them and run 22 the first. Run 49 is not signed off. Its
+detailed routing is unfinished (76,458 violations by the router's count
+after three passes), and routing, DRC, LVS, antennas, slack, clock
+slew, port skew and electrical limits are open, each with its figure in the
+sign-off pending list. Views built from it serve trial integration only.
 
 2 Hand-off views
 ================
@@ -80,24 +82,24 @@ Every view is written in an OpenROAD session of its own with one corner
 loaded, so that each view holds the delays of its own corner alone. Each
 session runs on ``VIEWS_THREADS`` threads (2 unless set), logs to ``logs/``
 beside the views and adds its time to ``times.txt``. The table gives the
-sessions for the base of run 41 on two threads, 512 s in all. The GDS is a
-copy and has no session.
+sessions for the base of run 44 on two threads, 301 s in all (run 41: 512
+s). The GDS is a copy and has no session.
 
 ============================  ==========  ========
 View                          Size        Time (s)
 ============================  ==========  ========
-``tdec.gds``                  168.3 MB    under 1
-``tdec.lef``                  46.6 kB     21
-``tdec.v``, ``tdec_pg.v``     24.3 MB,    8
-                              46.5 MB
-``tdec_ss_100C_1v60.spef``    162.7 MB    78
-``tdec_tt_025C_1v80.spef``    160.6 MB    67
-``tdec_ff_n40C_1v95.spef``    159.0 MB    68
-``tdec_ss_100C_1v60.lib``     132.4 kB    50
-``tdec_tt_025C_1v80.lib``     132.4 kB    51
-``tdec_ff_n40C_1v95.lib``     132.4 kB    56
-``tdec_func.sdc``             87.4 kB     56
-``tdec_shift.sdc``            87.0 kB     57
+``tdec.gds``                  163.2 MB    under 1
+``tdec.lef``                  46.6 kB     9
+``tdec.v``, ``tdec_pg.v``     23.3 MB,    3
+                              45.8 MB
+``tdec_ss_100C_1v60.spef``    156.8 MB    36
+``tdec_tt_025C_1v80.spef``    154.8 MB    40
+``tdec_ff_n40C_1v95.spef``    153.3 MB    36
+``tdec_ss_100C_1v60.lib``     132.5 kB    30
+``tdec_tt_025C_1v80.lib``     132.4 kB    27
+``tdec_ff_n40C_1v95.lib``     132.4 kB    28
+``tdec_func.sdc``             87.0 kB     39
+``tdec_shift.sdc``            86.6 kB     53
 ============================  ==========  ========
 
 2.3 Parasitics
@@ -112,8 +114,14 @@ read from the folder ``VIEWS_RULES_eco`` (``build/kit/rcx`` unless set) under
 the kit's file names.
 
 Read back at ss from the views alone (``tdec.v``, the ss SPEF and
-``tdec_func.sdc``), run 41 gives a setup WNS of -2.503 ns and a hold WNS of
--0.919 ns, against -2.490 and -0.955 ns in sign-off's own extraction.
+``tdec_func.sdc``, with the kit's ss Liberty and its typical SRAM view in
+OpenSTA), run 41 gives a setup WNS of -2.503 ns and a hold WNS of -0.919 ns,
+against -2.490 and -0.955 ns in sign-off's own extraction. Run 49's base
+views give -3.50 and -0.80 ns (TNS -163.21 and -47.72 ns), against -3.496
+and -0.850 ns in sign-off, and its ECO views, read with the updated kit's ss
+Liberty, -9.88 and +0.05 ns. In run 49 ``make views`` built the views of both
+databases in 1,054 s on two threads, beside the ECO's sign-off run (base 503
+s, ECO 551 s of sessions).
 
 2.4 Timing models
 -----------------
@@ -127,9 +135,12 @@ The port drivers of the constraints are left out, because
 ``write_timing_model`` counts the clock port's driver into every arc. On run
 41 at ss the drivers made clock-to-output 0.131 ns longer on ``clk`` and
 2.917 ns longer on ``pclk``, and moved setup and hold by up to 0.853 and
-2.871 ns. The ``pclk`` input buffer of run 41 is placed about 1 mm from its
-pin, so the port drives 0.41 pF of wire, and the models give ``pclk`` an input
-capacitance of 0.417 pF. The models carry no on-chip variation either, since
+2.871 ns, because the ``pclk`` input buffer of run 41 sat about 1 mm from
+its pin and the port drove 0.41 pF of wire. In run 49 both clock input
+buffers stand at their pins, and the ss model gives ``pclk`` an input
+capacitance of 11.6 fF and ``clk`` 13.9 fF. The wire to the tree is then
+driven inside the block and counted in the arcs, which is why run 49's
+``pclk`` clock-to-output is about 2 ns longer than run 41's. The models carry no on-chip variation either, since
 ``write_timing_model`` leaves the derates out (a late derate of 1.5 gave the
 same model as 1.05). The integrating level applies its own derate to the
 model's arcs.
@@ -142,19 +153,26 @@ pin (read back at ss on run 41), so the models do not rest on the SRAM's
 typical view. A model session stops when a driver with a load has no
 parasitics in the SPEF.
 
-The table gives the range of the arcs of run 41's models, with clock-to-output
-at the smallest load, in ns from the edge at the clock port.
+The table gives the range of the arcs of run 49's models (run 49's gave
+the same values), over the rise and
+fall values of every arc, with clock-to-output at the smallest load, in ns
+from the edge at the clock port. Run 41's models gave 6.186 to 7.443 ns of
+clock-to-output on ``clk`` and 4.684 to 6.542 ns on ``pclk`` at ss.
 
 =====  ===============  ================  ================  ================
 Clock  Arc              ss                tt                ff
 =====  ===============  ================  ================  ================
-clk    clock to output  6.186 to 7.443    3.329 to 3.972    2.140 to 2.553
-clk    setup            -4.121 to 1.661   -2.294 to 0.702   -1.487 to 0.375
-clk    hold             0.909 to 4.226    0.548 to 2.329    0.375 to 1.498
-pclk   clock to output  4.684 to 6.542    2.515 to 3.465    1.625 to 2.191
-pclk   setup            -3.034 to 4.466   -1.728 to 2.152   -1.083 to 1.298
-pclk   hold             0.092 to 3.346    -0.354 to 1.817   -0.316 to 1.149
+clk    clock to output  6.801 to 8.736    3.615 to 4.677    2.320 to 2.921
+clk    setup            -4.315 to 2.142   -2.381 to 0.922   -1.550 to 0.467
+clk    hold             0.262 to 4.408    -0.205 to 2.416   -0.209 to 1.561
+pclk   clock to output  6.187 to 9.634    3.324 to 5.157    2.167 to 3.256
+pclk   setup            -5.177 to 2.089   -2.820 to 0.793   -1.848 to 0.364
+pclk   hold             1.243 to 5.348    0.480 to 2.882    0.263 to 1.868
 =====  ===============  ================  ================  ================
+
+The longest arcs run through nets that the unfinished route detours, for
+example the output unit's clock branch, which arrives 1.4 ns after the mean
+at ss.
 
 2.5 Constraints
 ---------------
@@ -169,9 +187,9 @@ sign-off.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The written files express this as a ``-reference_pin`` on the clock pin of the
-register nearest that mean at ss, in run 41
-``g_worker[3].u_siso/llr1_pair[129]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_regs/apb_pslverr$_DFFE_PN0P_/CLK`` for ``pclk``. Sign-off finds the
+register nearest that mean at ss, in run 49
+``g_worker[3].u_siso/stack[1199]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_regs/hold_wdata[18]$_DFFE_PP_/CLK`` for ``pclk``. Sign-off finds the
 reference again at every corner, so at tt and ff the written files are an
 approximation. The SRAM derate names the kit's SRAM library
 (``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C_lib``), which the reading
@@ -237,11 +255,12 @@ an input port to an output port, and the APB outputs come from registers.
 
 Sign-off allows the port registers to spread about the mean of their clock
 by 0.5 ns on ``clk`` and 0.6 ns on ``pclk`` in functional mode, and by 1.2 ns
-in shift. In run 41 at ss the spread is 0.556 ns on ``clk`` (2 of 92 port
-registers over), 0.639 ns on ``pclk`` (7 of 81) and 1.422 ns on ``clk`` in
-shift (1 of 100), so a port budget there can be short by up to 0.056, 0.039
-and 0.222 ns until that item is closed. The spread is within the limits at tt
-and ff.
+in shift. In run 49 at ss the spread is 1.397 ns on ``clk`` (34 of 92 port
+registers over), 0.831 ns on ``pclk`` (21 of 81) and 1.397 ns on ``clk`` in
+shift (33 of 100), so a port budget there can be short by up to 0.897,
+0.231 and 0.197 ns until that item is closed. At tt ``clk`` spreads by 0.814
+ns, and at ff every spread is within its limit. Run 41 spread by 0.556 ns
+on ``clk`` and 0.639 ns on ``pclk`` at ss.
 
 4 Clocks and resets
 ===================
@@ -252,29 +271,29 @@ and ff.
 The port budgets and the models count from the mean clock arrival at the
 block's registers, so the integrating level must clock its own registers at
 the ports to match that arrival. The table gives the clocks and the arrival in
-run 41, measured from the clock port.
+run 49, measured from the clock port.
 
 =====  =========  ==========  ====================  =======================
 Clock  func (ns)  shift (ns)  Uncertainty (ns)      Mean arrival (ns),
-                              setup, hold           ss, tt, ff (run 41)
+                              setup, hold           ss, tt, ff (run 49)
 =====  =========  ==========  ====================  =======================
-clk    12.5       40          0.375, 0.05           5.415, 2.951, 1.915
-pclk   20         40          0.6, 0.05             6.989, 3.752, 2.342
+clk    12.5       40          0.375, 0.05           5.258, 2.868, 1.862
+pclk   20         40          0.6, 0.05             5.836, 3.175, 2.063
 =====  =========  ==========  ====================  =======================
 
 In functional mode ``clk`` and ``pclk`` are asynchronous. Every crossing is a
 four-phase handshake on held data, bounded by ``set_max_delay 12.5
 -ignore_clock_latency`` and without a hold check. In shift both pins take one
-tester clock and the clocks are related. Run 41 has 2.386 ns of clock skew,
-and its clock slew of 855 ps at tt (65 of 13,804 clock pins over 150 ps) is
+tester clock and the clocks are related. Run 49 has 2.697 ns of clock skew,
+and its clock slew of 172 ps at tt (16 of 13,804 clock pins over 150 ps) is
 open.
 
 The arrivals are timed with the constraints' ``buf_2`` driving the clock port.
-On ``pclk`` in run 41 that driver carries the 0.41 pF of wire to the input
-buffer (section 2.4) and adds 2.482 ns to the late arrival at ss, which the
-models leave out. The tree builder had moved that buffer to the middle of
-its sinks. The flow puts both clock input buffers back beside their pins
-since commit cb5ae64, which no routed run includes yet.
+In run 41 the tree builder had moved the ``pclk`` input buffer 1 mm from its
+pin, so that driver carried 0.41 pF of wire and added 2.482 ns to the late
+arrival at ss. The flow puts both clock input buffers back beside their pins
+since commit cb5ae64, and in run 49 the mean ``pclk`` arrival at ss is 5.836
+ns against 6.989 ns.
 
 4.2 Resets
 ----------
@@ -329,21 +348,22 @@ met4   straps over the cell rows      1.6          a pair every 54.28 um in the
 met1   cell rails                     0.48         every row
 =====  =============================  ===========  ======================================
 
-In run 41, 70 met5 straps of each net reach both die edges, 66 regular and 4
+In runs 41 and 44, 70 met5 straps of each net reach both die edges, 66 regular and 4
 over the SRAM rings. The kit has no metal above met5, so the integrating
 level joins the straps at their ends on the east and west edges.
 
 5.2 IR drop
 -----------
 
-Sign-off measured a static IR drop of 0.863% (15.5 mV) on run 41, with 6 mW
+Sign-off measured a static IR drop of 0.856% (15.4 mV) on run 49, with 6 mW
 taken for each SRAM. The worst rail is VSS, at the macro of ``u_chan3``, and
-VDD reaches 0.859%. That figure assumes ideal feed points at both ends of
-every met5 strap that reaches the east or west die edge, 1 um inside the edge,
-140 for each net (``signoff/power_sources.toml``, written by
+VDD reaches 0.852% (run 41: 0.863%). The ECO on run 49 drops 0.867%
+(15.6 mV). That figure assumes ideal feed points at
+both ends of every met5 strap that reaches the east or west die edge, 1 um
+inside the edge, 140 for each net (``signoff/power_sources.toml``, written by
 ``scripts/power_sources.tcl`` from the grid). The integrating level's drop up
 to those points adds to the block's, and the 2% limit for each rail is shared
-between the levels. With the block at 0.863% the integrating level has 1.137%
+between the levels. With the block at 0.856% the integrating level has 1.144%
 left, provided it feeds every strap at both ends. The block's drop with fewer
 or one-sided feeds has not been measured.
 
@@ -382,15 +402,15 @@ capture       1              0            act and release with       one tester 
 ============  =============  ===========  =========================  ===================
 
 Each chain ends in an AND gate with ``scan_mode``, so ``scan_out`` is low
-while ``scan_mode`` is low. In run 41 chains 0 to 2 hold 1,726 flops and
+while ``scan_mode`` is low. In run 49 chains 0 to 2 hold 1,726 flops and
 chains 3 to 7 hold 1,725, and one lockup latch (``dlxtn``) in chain 0 sits
 where the chain passes from ``pclk`` to ``clk`` flops. A chain shifts in as
 many cycles as it has flops. The flow writes the chain description (position,
 instance and domain of every element) to
 ``build/flow/reports/sky130hd/tdec/base/scan_chains.txt``, as "Implementation
 flow of tdec", section 6.3, describes, and it is not among the views. The
-shift simulation through every chain passes on run 41's routed netlist. In run
-41 each ``scan_out`` is driven by a ``buf_4`` port buffer after its AND gate.
+shift simulation through every chain passes on run 49's routed netlist. In run
+49 each ``scan_out`` is driven by a ``buf_4`` port buffer after its AND gate.
 
 8 Kit update
 ============
@@ -417,14 +437,29 @@ clock-to-output arcs at ss of 8.646 to 10.837 ns on ``clk`` and 4.220 to
 6.981 ns on ``pclk``, against 8.368 to 10.457 and 4.109 to 6.664 ns on the
 installed kit.
 
-On run 41's database the ECO replaced all 1,262 banned instances, changed
-6.366% of the standard cells and left no banned instance. Its one pass of
+On run 49's database the ECO replaced all 1,221 banned instances, changed
+5.920% of the standard cells (6,496, by ``scripts/changed_cells.tcl``; the
+sign-off goal reads 6.341%) and left no banned instance. Its one pass of
 detailed routing left the route dirtier than the base's, and its sign-off is
-open on the same checks (setup -10.004 ns at ss on detoured APB nets, hold
--0.142 ns in functional mode). ``make views-eco`` built every view of it in
-578 s. Its timing models at ss show the detours: clock-to-output runs from
-6.481 to 10.420 ns on ``clk`` and from 4.844 to 10.788 ns on ``pclk``, and the
-setup of ``apb_pwdata[13]`` against ``pclk`` reaches 12.879 ns, against 6.186 to
-7.443, 4.684 to 6.542 and at most 4.466 ns in the base's models. The ECO's
+open on the same checks (setup -9.864 ns at ss on detoured APB nets, hold
+met at ss and missed by 0.174 ns at tt at two endpoints). ``make
+views-eco`` built every view of it in 551 s of sessions. Its timing models
+at ss show the detours:
+
+=====  ===============  ================  ================  ================
+Clock  Arc              ss                tt                ff
+=====  ===============  ================  ================  ================
+clk    clock to output  7.057 to 9.286    3.735 to 4.952    2.394 to 3.077
+clk    setup            -4.551 to 1.086   -2.500 to 0.444   -1.619 to 0.350
+clk    hold             0.014 to 4.644    -0.355 to 2.535   -0.322 to 1.630
+pclk   clock to output  6.359 to 15.519   3.404 to 8.246    2.208 to 4.987
+pclk   setup            -4.704 to 9.887   -2.515 to 5.070   -1.633 to 2.699
+pclk   hold             -9.792 to 4.650   -5.036 to 2.541   -2.681 to 1.623
+=====  ===============  ================  ================  ================
+
+``apb_prdata[18]`` gives the longest clock-to-output and ``apb_pwdata[14]``
+the longest setup and the most negative hold, against at most 9.634 ns and
+2.089 ns in the base's models (section 2.4). The ECO on run 41 showed the
+same kind of detour on ``apb_pwdata[13]`` (12.879 ns of setup). The ECO's
 views therefore serve a trial of the flow at the integrating level, not its
 timing.

@@ -530,13 +530,14 @@ tdec_clkgate       clock gate with test enable (``sdlclkp``)
 tdec_sync          two-flop synchronizer and reset synchronizer
 =================  =============================================================
 
-13.3 Size
+13.2 Size
 ---------
 
 The requirements estimate about 40,000 placed cells. At ``WINDOW`` = 12, the
 smallest window that the bound allows, synthesis gives 105,314 cells (buffers
 and ties included) and 743,422 um2, and the clock tree brings the placed
-count to 117,329 (run 22). The table gives the synthesized count by unit.
+count to 117,329 (run 22) and, with the kit's transition limit in the
+placement's repair, to 109,729 (run 49). The table gives the synthesized count by unit.
 
 =================  ==========  =======  ==========
 Unit               Instances   Cells    Area (um2)
@@ -565,7 +566,7 @@ That comes to about 19,000 gates and 2,699 flops a worker. The planned size
 is therefore 105,000 synthesized and 117,000 placed cells, and the estimate
 of 40,000 is not met by a design of the required throughput.
 
-13.2 Signals between units
+13.3 Signals between units
 --------------------------
 
 Signals are named from the driving unit's view and are in the clk domain

@@ -25,7 +25,7 @@ The route stage took 65 minutes and the finish stage 4. Against run 22
 after the same passes (115,287 after pass 2, record 07), the trunk clock
 tree and the layer adjustments leave a quarter fewer violations; the route
 is still far from clean, with 84% of the violations on met1 and met2.
-``doc/tdec_routed.png`` shows the routed database with the router's
+``doc/tdec_routed_run41.png`` shows the routed database with the router's
 markers: they gather in the spine under columns c0 to c2 and at the mouths
 of the channels.
 

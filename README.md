@@ -9,115 +9,123 @@ blocks leave on a 32-bit stream with a status word, and software controls the
 block over APB3. The block is hardened flat in sky130hd at 80 MHz with ten
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros.
 
-![Routed layout of run 41](doc/tdec_routed.png)
+![Routed layout of run 49](doc/tdec_routed.png)
 
-The picture shows run 41, the last run taken to GDS (flow of commit
-c123c2d, finished by 42049dd), after three passes of detailed routing: two
-rows of five SRAMs turned by 90 degrees, the logic spine between them, and
-the channels between the columns, which hold logic only in a strip beside
-each mouth.
+The picture shows run 49, the release run (commit 4e1e0eb, from a clean
+checkout), after three passes of detailed routing: two rows of five SRAMs
+turned by 90 degrees, the logic spine between them, and the channels between
+the columns, which hold logic only in a strip beside each mouth. The
+router's markers are drawn as white crosses, most of them in the spine.
 
 ## Status
 
-**Not signed off.** RTL is frozen, and so is the outline (core 2437.54 x
-1912.16 um, die 4.705 mm2). The route is the open work: global routing
-still ends with overflow, and detailed routing does not finish clean, so
-routing, DRC, LVS, antennas, routed slack and hold, clock slew and port
-skew, and electrical limits stay open, each with its figure in
-`signoff/pending`.
+**Not signed off.** `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of commit 4e1e0eb (run 49, record `runs/10_release_run.rst`) gives
+SIGNOFF OPEN for `tdec-base` and for `tdec-eco`. The release `v1.0` tags
+that commit; the commits after it change only documents, run records and
+the pending list, and no input of the flow, the ECO or the sign-off
+configuration. RTL is frozen, and so is the outline (core 2437.54 x 1912.16
+um, die 4.705 mm2).
 
-The last whole sign-off run is run 41 (commit 42049dd, `make signoff
-SIGNOFF_FLAGS=--record`, record `runs/09_routed_base.rst`): SIGNOFF OPEN
-for `tdec-base`, with 21 checks and the goals passing, among them
-gate-level simulation, equivalence, crossings, placement, macros, the power
-grid, static IR drop, parasitics and corners, and SIGNOFF OPEN for
-`tdec-eco` with 22. Its stages through global routing were reused from run
-40 by their stamps, so it was not a clean checkout. Since run 22, the
-previous sign-off run:
+The route is the open work. Global routing ends with 7,444 of overflow, and
+three passes of detailed routing leave 76,458 violations, so routing, DRC,
+LVS, antennas, routed slack and hold, clock slew and port skew, and
+electrical limits stay open, each with its figure and cause in
+`signoff/pending`. Three attempts have missed it: the first routed flow
+(run 22, 25,457 of overflow), the routing budget's fixes with a trunk clock
+tree (runs 40 and 41, 11,570), and the kit's transition limit in place of
+the design-wide 0.75 ns (runs 43, 44 and 49, 7,444 to 7,482). The spine,
+which holds nearly all logic between the two rows of SRAMs, is 66.5 to
+70.4% full by column and short on met3 under columns c3 and c4, and 3,356
+of the overflow are detours over the macros (record 10, section 1).
 
-- A routing budget by region and layer (`scripts/routing_budget.tcl`,
-  `runs/08_routing_budget.rst`) showed the spine short on met3 under
-  columns c1 to c3 and half the overflow over the macros. Less capacity
-  held back on met3 and met4 and a clock tree built as a trunk along the
-  spine took global routing from 25,457 to 11,570 of overflow (run 40), and
-  three passes of detailed routing from 115,287 to 86,372 violations (run
-  41). Against run 22, the trunk tree lowers the clock slew at tt from
-  1,338 to 855 ps and the worst shift-mode hold miss from -3.599 to -1.054
-  ns, and its insertion is 4.6 to 6.9 ns against 6.7 to 9.0.
-- The kit update is a script (`flow/kit_update.tcl`) and the ECO a set of
-  stages in `eco/` with its own sign-off configuration. On run 41 it
-  replaced all 1,262 banned instances, changed 6.4% of the cells and
-  cleared the hold misses of functional mode but for two endpoints. Its one
-  pass of detailed routing left the route dirtier than the base's, so its
-  sign-off is OPEN on the same checks, with setup lost on detoured nets.
-- The placement's repair for the former design-wide transition limit of
-  0.75 ns cost about 51,000 um2 of cells. With the kit's 1.5 ns and the
-  SRAM pins held to 0.75 ns by the flow's view, global routing ends at
-  7,482 of overflow on run 40's floorplan, with slack met after the tree,
-  and three passes of detailed routing leave 76,247 violations against
-  86,372 (run 43). Commit a1736da takes this into the flow; no full run of
-  it has been made, so the figures below are from the flow before it.
-- `make views` writes the hand-off views, and built them for the base and
-  the ECO of run 41 (512 s and 578 s at two threads); `doc/integration.rst`
-  gives the integration notes. No release is tagged, since no clean-checkout
-  `make signoff` has given the figures below.
+The release run took the flow from an empty work folder to GDS in 1 hour
+56 minutes, repeating run 44 (commit e4d8fa5, the same flow inputs) to the
+figure; run 44's own ECO was cut short by a machine stop. Against run 41,
+the last sign-off run before it:
+
+- With the kit's 1.5 ns transition limit in place of a design-wide 0.75 ns
+  (commit a1736da), placement repair costs 55,000 um2 less cell area
+  (912,355 against 967,397 um2), global routing ends at 7,444 of overflow
+  against 11,570, and three passes of detailed routing leave 76,458
+  violations against 86,372. DRC markers fall from 18,799 to 17,265, LVS
+  shorts from 3,929 to 3,413, and clock slew at tt from 855 to 172 ps.
+- The `pclk` input buffer stays at its pin (commit cb5ae64): the mean
+  `pclk` arrival at ss falls from 6.989 to 5.836 ns.
+- Setup at ss is worse (-3.496 against -2.490 ns), at a clock gate's enable
+  in worker 2 on a net with 11.86 ns of slew, and port skew at ss grows
+  (1.397 ns on `clk`), on clock nets that the unfinished route detours.
+- The kit-update ECO replaces all 1,221 banned instances, changes 5.920% of
+  the cells, clears hold at ss and leaves none of the banned families. Its
+  one pass of detailed routing leaves the route dirtier than the base's.
+- `make views` built every view of both databases (1,054 s at two
+  threads), and `doc/integration.rst` gives the integration notes.
 
 The table gives each target against the measured result, at the slow corner
-unless stated. Sources name the run of `runs/runs.rst` and its commit.
+unless stated. Every figure comes from run 49 (commit 4e1e0eb), the
+clean-checkout `make signoff`, unless the source says otherwise; runs are
+those of `runs/runs.rst`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Longest half-iteration | 580 cycles | 543 (W = 12), 555 (W = 24) | bench and `tests/halfiter_bound.sh`, run 41 (42049dd) |
-| Throughput, cap 4, early stop off | 71 Mbit/s | 77.15 Mbit/s | bench, workload run, run 41 (42049dd) |
-| Bench runs | all pass | 16 of 16 items | sign-off `bench`, run 41 (42049dd) |
-| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 75% | sign-off `mutants`, run 41 (42049dd) |
-| Line and branch coverage | 90% | 99.6%, 99.1% | sign-off `coverage`, run 41 (42049dd) |
-| No unknown output after reset, and after a cap-1 block from unknown memories | none | none | `tests/xprop_reset.sh`, run 41 (42049dd) |
-| Synthesized cells, buffers and ties aside | 120,000 (1.5 x 80,000) | 100,429 | sign-off `size`, run 41 (42049dd) |
-| Placed cells | about 40,000 (estimate) | 116,131 at the final database; planned size corrected in the specification, section 13.3 | sign-off, run 41 (42049dd) |
-| Outline | die 4.67 to 4.706 mm2 | 4.705 mm2, frozen | sign-off goal `die_area_um2`, run 41 (42049dd) |
-| Utilization by the specification's rule | 46% at RTL freeze | 45.71% in the frozen outline | `scripts/utilization.tcl`, run 41 (42049dd) |
-| Metric loop slack | 0.5 ns | 1.772 ns (maximum RC with the kit update, wires from the placement) | `scripts/loop_margin.tcl`, run 41 (42049dd) |
-| Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch; shift passes on the routed netlist | `tests/scan_shift.sh`, run 41 (42049dd) |
-| Gated flops | 90% | 99.56% | `scripts/gated_flops.tcl`, run 41 (42049dd) |
-| Idle standard-cell power against the workload's | 15% | 0.76% (1.557 of 204.555 mW, typical corner) | `scripts/idle_power.tcl`, run 41 (42049dd) |
-| Instances of the families the kit update bans | 5% | 1,262 (1.087%) | `scripts/banned_cells.tcl`, run 41 (42049dd) |
-| Setup WNS, func | 0 | -2.490 ns at ss (+2.545 tt, +3.969 ff) | sign-off `slack`, run 41 (42049dd) |
-| Hold, func and shift | 0 | -0.955 and -1.054 ns at ss, misses at every corner | sign-off `slack`, run 41 (42049dd) |
-| Static IR drop | 2% | 0.863% (15.5 mV) | sign-off `ir`, run 41 (42049dd) |
-| Clock slew, tt | 150 ps | 855 ps at 65 of 13,804 pins | sign-off `clocks`, run 41 (42049dd) |
-| Port skew, ss | clk 0.5 ns, pclk 0.6 ns | clk 0.556 ns, pclk 0.639 ns | sign-off `clocks`, run 41 (42049dd) |
-| Unit-gate enable slack, ss | 0 or more | workers +0.720 to +4.458 ns; channel buffer -1.024, front end -0.235, output -0.664, crossbar -1.635 ns | `scripts/clock_report.tcl`, run 41 (42049dd) |
-| SRAM address and mask pin slew, ss | 0.75 ns (the flow's) | 4.882 ns, 43 of 220 pins over | `scripts/sram_slew.tcl` on run 41 (a1736da) |
-| Global route overflow | 0 | 11,570 (run 41); 7,482 with the kit's slew limit (run 43, a1736da) | run 40 (c123c2d), run 43 |
-| Detailed routing violations | 0 | 86,372 after three passes (router); 36,350 by the sign-off's routing check | run 41 (42049dd) |
-| DRC markers | 0 | 18,799 | sign-off `drc`, run 41 (42049dd) |
-| LVS | clean | 3,929 shorts, no opens; 2,389 wires on the SRAMs' inner met1 | sign-off `lvs`, run 41 (42049dd) |
-| Antenna | 0 | 1,267 nets over the ratio | sign-off `antenna`, run 41 (42049dd) |
-| Kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks and the goals pass (frozen floorplan, pins, clock tree and grid among them); routing, antenna, DRC, LVS, slack, clocks and electrical open | `make signoff`, `tdec-eco`, run 41 (42049dd) |
-| Changed instances in the kit-update ECO | 8% | 7,393 (6.366% by `scripts/changed_cells.tcl`; 7.107% by the sign-off goal, which counts a moved resized cell twice) | run 41's ECO (42049dd) |
-| Banned instances after the ECO | 0 | 0 | `scripts/banned_cells.tcl`, run 41's ECO (42049dd) |
-| ECO: gated flops, idle power | 90%, 15% | 99.56%; 0.75% (1.607 of 213.893 mW) | own scripts, run 41's ECO (42049dd) |
-| ECO: metric loop slack | 0.5 ns | 1.922 ns (wires from the placement) | `scripts/loop_margin.tcl`, run 41's ECO (42049dd) |
-| ECO: setup and hold, ss | 0 | setup -10.004 ns at 208 endpoints after one pass of rerouting; hold -0.142 ns (func, 2 endpoints), -1.095 ns (shift) | sign-off `slack`, run 41's ECO (42049dd) |
-| ECO: static IR drop | 2% | 0.877% | sign-off `ir`, run 41's ECO (42049dd) |
+| Longest half-iteration | 580 cycles | 543 (W = 12), 555 (W = 24) | bench and `tests/halfiter_bound.sh`, run 49 |
+| Throughput, cap 4, early stop off | 71 Mbit/s | 77.15 Mbit/s | bench, workload run, run 49 |
+| Bench runs | all pass | 16 of 16 items | sign-off `bench`, run 49 |
+| Mutants caught | 85% of 30, 70% of 20 | 86.7%, 75% | sign-off `mutants`, run 49 |
+| Line and branch coverage | 90% | 99.6%, 99.1% | sign-off `coverage`, run 49 |
+| No unknown output after reset, and after a cap-1 block from unknown memories | none | none | `tests/xprop_reset.sh`, run 49 |
+| Synthesized cells, buffers and ties aside | 120,000 (1.5 x 80,000) | 100,429 | sign-off `size`, run 49 |
+| Placed cells | about 40,000 (estimate) | 109,729 at the final database; planned size corrected in the specification, section 13.2 | sign-off, run 49 |
+| Outline | die 4.67 to 4.706 mm2 | 4.705 mm2, frozen | sign-off goal `die_area_um2`, run 49 |
+| Utilization by the specification's rule | 46% at RTL freeze | 44.86% in the frozen outline | `scripts/utilization.tcl`, run 49 |
+| Final density by region (cells over free area) | about 65% | spine 68.9% (columns c1 to c5: 68.5, 69.6, 70.4, 69.8, 66.5%), channels 11.2 to 13.9%, east margin 8.6 and 9.5% | `scripts/routing_budget.tcl` on the final database, run 49 |
+| Metric loop slack | 0.5 ns | 0.854 ns (maximum RC with the kit update, wires from the placement) | `scripts/loop_margin.tcl`, run 49 |
+| Scan chains | 8, equal within one flop | 1,725 to 1,726 flops, one lockup latch; shift passes on the routed netlist | `tests/scan_shift.sh`, run 49 |
+| Gated flops | 90% | 99.56% | `scripts/gated_flops.tcl`, run 49 |
+| Idle standard-cell power against the workload's | 15% | 0.87% (1.656 of 190.890 mW, typical corner) | `scripts/idle_power.tcl`, run 49 |
+| Instances of the families the kit update bans | 5% | 1,221 (1.113%) | `scripts/banned_cells.tcl`, run 49 |
+| Setup WNS, func | 0 | -3.496 ns at ss (225 endpoints, TNS -163.8 ns); +2.942 tt, +4.037 ff | sign-off `slack`, run 49 |
+| Setup WNS, shift | 0 | +15.944 ss, +17.227 tt, +17.787 ff | sign-off `slack`, run 49 |
+| Hold, func and shift | 0 | -0.850 ns at ss (323 endpoints, TNS -50.03 ns), -0.629 tt (548, -63.74), -0.366 ff (571, -41.73), the same in both modes | sign-off `slack`, run 49 |
+| Static IR drop | 2% | 0.856% (15.4 mV) | sign-off `ir`, run 49 |
+| Clock slew, tt | 150 ps | 172 ps at 16 of 13,804 pins | sign-off `clocks`, run 49 |
+| Port skew, ss | clk 0.5 ns, pclk 0.6 ns, shift 1.2 ns | clk 1.397 ns (34 of 92), pclk 0.831 ns (21 of 81), shift 1.397 ns (33 of 100) | sign-off `clocks`, run 49 |
+| Clock insertion and spread, ss | about half of run 22's 6.7 to 9.0 ns | 4.332 to 6.938 ns at the registers, spread 2.606 ns; clock skew 2.697 ns | `scripts/clock_report.tcl` and sign-off, run 49 |
+| Unit-gate enable slack, ss | 0 or more | workers 1 and 3 +4.408, +3.172 ns; workers 0 and 2 -0.626, -0.917; channel buffer -0.553, front end -0.491, output -1.146, crossbar -1.625 ns | `scripts/clock_report.tcl`, run 49 |
+| SRAM address and mask pin slew, ss | 0.75 ns (the flow's) | 2.699 ns, 33 of 220 pins over | `scripts/sram_slew.tcl`, run 49 |
+| Slew and capacitance, ss | kit limits, 1.5 ns | 1,628 and 385 pins over | sign-off `electrical`, run 49 |
+| Global route overflow | 0 | 7,444 | run 49 (run 44 the same) |
+| Detailed routing violations | 0 | 76,458 after three passes (router); 34,780 and 25,029 shorts by the sign-off's routing check | run 49 |
+| DRC markers | 0 | 17,265 | sign-off `drc`, run 49 |
+| LVS | clean | 3,413 shorts, no opens; 1,586 wires on the SRAMs' inner met1 | sign-off `lvs`, run 49 |
+| Antenna | 0 | 1,290 nets over the ratio | sign-off `antenna`, run 49 |
+| Cell area, wire, power | - | 912,355 um2, 5.28 m, 179.39 mW for the bench's workload at tt | sign-off, run 49 |
+| Kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks and the goals pass (`frozen`: ports, pins, outline, clock tree and the grid's met5 and via4 unchanged); routing, antenna, DRC, LVS, slack, clocks and electrical open | `make signoff`, `tdec-eco`, run 49 |
+| Changed instances in the kit-update ECO | 8% | 6,496 (5.920% by `scripts/changed_cells.tcl`: 4,542 added, 1,954 resized; 6.341% by the sign-off goal) | ECO of run 49 |
+| Banned instances after the ECO | 0 | 0 | `scripts/banned_cells.tcl`, ECO of run 49 |
+| ECO: gated flops, idle power | 90%, 15% | 99.56%; 0.85% (1.701 of 200.540 mW, typical corner, clock tree counted) | own scripts, ECO of run 49 |
+| ECO: metric loop slack | 0.5 ns | 1.250 ns (maximum RC with the kit update, wires from the placement) | `make loop-margin-final FINAL_ODB=build/eco/tdec_eco.odb`, ECO of run 49 |
+| ECO: setup, updated kit | 0 | func -9.864 ns at ss (390 endpoints, TNS -329.1 ns), -1.143 ns at tt (1), +2.865 ns at ff; shift +11.136, +17.196, +17.760 ns | sign-off `slack`, ECO of run 49 |
+| ECO: hold, updated kit | 0 | +0.061 ns at ss; -0.174 ns at tt and -0.077 ns at ff (2 endpoints, TNS -0.175 and -0.153 ns), the same in both modes | sign-off `slack`, ECO of run 49 |
+| ECO: routing, DRC, LVS, antenna | 0, 0, clean, 0 | 36,541 violations (42,500 shorts); 26,753 markers; 3,048 shorts and 9,683 wires on the SRAMs' inner met1; 1,249 nets | sign-off, ECO of run 49 |
+| ECO: static IR drop | 2% | 0.867% (15.6 mV) | sign-off `ir`, ECO of run 49 |
 
 RTL freeze stands on the RTL of commit 2ac9d70, with one change for a reason
 from a report: the channel buffer's gate enable no longer depends on
 `car_valid` (commit 3f77b1b). From here on an RTL change needs a reason from
 a report, a review or a failing test.
 
-Open items, each with its figure in `signoff/pending`: routability, and with
-it DRC, LVS, antennas, routed slack and hold, clock slew and port skew, and
-electrical limits; the unit-gate enables and the SRAM pin slew on a routed
-database; the pclk input buffer, which the tree builder moved 1 mm from its
-pin in run 41 and which the flow puts back since commit cb5ae64, not yet in
-a routed run; the workers' placement by column, which the placer's fences
-could not hold and which the measured cell area does not fit; and a
-clean-checkout `make signoff` and the `v1.0` tag. The specification's own
-turbo permutation, puncture patterns and channel interleaver stand in for
-those of IEEE 1901, which were not found, so decoding the standard's frames
-is open too.
+Open items, each with its figure and cause in `signoff/pending`:
+routability, and with it DRC, LVS, antennas, routed slack and hold, clock
+slew and port skew, and electrical limits, for the base and the ECO; the
+unit-gate enables and the SRAM pin slew on a routed database; the metric
+loop on routed wires; and the workers' placement by column, which the
+placer's fences could not hold and which the measured cell area does not
+fit. The own scripts `scripts/clock_report.tcl` and `scripts/sram_slew.tcl`
+fail on run 49 and are listed as `cts_gating` and `sram_slew`. The
+specification's own turbo permutation, puncture patterns and channel
+interleaver stand in for those of IEEE 1901, which were not found, so
+decoding the standard's frames is open too.
 
 ## Layout of the repository
 
@@ -150,13 +158,15 @@ This runs, side by side, the sign-off command's lock, design, bench, mutant
 and coverage checks with the own tests (`make ci-function`, four threads),
 and the flow through global placement and scan stitching with the early
 sign-off run and the floorplan and scan check (`make ci-layout`, eight
-threads). `.ci/run` installs what is missing and calls it. `make signoff`
-rebuilds the design to GDS, runs the whole sign-off and then the own scripts
-on the final database, and then the same for the kit-update ECO on it
-(`make eco-signoff`). From an empty work folder the flow takes about two
-hours to GDS. On run 41 the base's sign-off run and own scripts then took
-about 50 minutes, and the ECO's stages, sign-off run and figures about 1
-hour 50 minutes. It runs outside CI; `make signoff SIGNOFF_FLAGS=--record` also renews
-`runs/signoff.csv`. `make kit` derives the updated kit, `make eco` builds the
-ECO database, `make views` the hand-off views of both, and `make cases`
-regenerates the bench cases from the model.
+threads). `.ci/run` installs what is missing and calls it; on a clean
+clone with an empty HOME it took 22 minutes. `make signoff` rebuilds the
+design to GDS, then runs the base's sign-off and own scripts on the final
+database (`make signoff-base`) beside the kit-update ECO's stages (`make
+eco`), and then the ECO's sign-off and figures (`make eco-signoff`). In run
+49 the flow took 1 hour 56 minutes to GDS, the base's sign-off run 44
+minutes and its own scripts 12, the ECO's stages 43 minutes beside them,
+and the ECO's sign-off run and figures about 50 minutes: 3 hours 41 minutes
+in all. It runs outside CI; `make signoff SIGNOFF_FLAGS=--record` also
+renews `runs/signoff.csv`. `make kit` derives the updated kit, `make eco`
+builds the ECO database, `make views` the hand-off views of both, and `make
+cases` regenerates the bench cases from the model.
