@@ -1,5 +1,5 @@
 ==============================================================================
-10_release_run.rst    Runs 44 and 49 from a clean checkout, trials at global route
+10_release_run.rst    Release runs 44 and 49, trials at global and detailed route
 ==============================================================================
 
 1 Run 44: a clean checkout to GDS
@@ -183,8 +183,8 @@ the updated kit with the sign-off's extraction of the base::
 
 Of the 1,221 banned instances, 982 delay cells became ``buf_1``, 45
 ``clkinv_1`` became ``inv_1``, and the 194 of the 2111 families became a
-two-input gate and a four-input gate with an inverted input. The hold
-repair, barred from the delay cells, added 4,252 ``clkbuf_2``. The single
+two-input gate and a four-input gate with an inverted input. The repair
+with allowed cells added 4,542 cells, 4,252 of them ``clkbuf_2``. The single
 pass of detailed routing (``-droute_end_iter 0``, 20 minutes at twelve
 threads) ended at 152,068 violations, since it works on all of the base's
 violations as well as the ECO's nets, and 1,249 nets break the antenna
@@ -299,9 +299,26 @@ routing at seven threads (``DETAILED_ROUTE_END_ITERATION=11``), to see
 whether the router's count keeps falling after the third pass. Its first
 pass ended at 120,525 violations, the same count as at twelve threads; the
 machine was then stopped, which ended every run, so it gives no figure past
-the first pass, and run 44's work folder was lost with it (section 6 of
-this record, section 7, gives the repeat). Whether more passes converge is
-open.
+the first pass, and run 44's work folder was lost with it (section 7 gives
+the repeat).
+
+Run 50 asked the same question of run 49's global route at twelve threads,
+the flow's count, with ``DETAILED_ROUTE_END_ITERATION=7`` on ORFS's command
+line in a copy of run 49's work folder (``do-5_2_route``). The first three
+passes repeated run 49's counts, and the fourth pass, which the flow does
+not run, nearly halved them::
+
+    pass 0   120,525 violations
+    pass 1    80,902
+    pass 2    76,458
+    pass 3    41,307
+
+Each pass took 20 to 30 minutes, the first beside the continuous-integration
+rehearsal. The run was stopped in its fifth pass to land this record, so
+where the count settles, and whether it reaches the few hundred that an ECO
+could take, is open. The flow's three passes (``flow/detail_route.mk``) were
+set for the run time of a whole ``make signoff``; more passes are the next
+step for the route, at 20 to 30 minutes each.
 
 7 Run 49: the release run
 =========================

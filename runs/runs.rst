@@ -16,8 +16,8 @@ after the clock tree, where the hold figure covers the fast corner too, and
 run 17 is left out, since its router settings made its overflow meaningless,
 as are runs 34 and 35, which repeated run 33.
 "detail route 3" gives the router's violations after three passes of
-detailed routing in the DRC column, "detail route 2" after two and "detail
-route 1" after one. "GDS, sign-off" gives the figures of the
+detailed routing in the DRC column, "detail route 2" after two, "detail
+route 1" after one and "detail route 4" after four. "GDS, sign-off" gives the figures of the
 whole sign-off run on the GDS: WNS on ``clk`` in mode func with the
 sign-off's extraction, the worst hold over both modes and three corners,
 the DRC deck's markers and the cell area of the final database. "ECO,
@@ -86,4 +86,5 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 49     4e1e0eb   detail route 3  -       -       -       7444      76458   -       ``10_release_run.rst``
 49     4e1e0eb   GDS, sign-off   -3.496  -       -0.850  7444      17265   912355  ``10_release_run.rst``
 49     4e1e0eb   ECO, sign-off   -9.864  -       -0.174  -         26753   931830  ``10_release_run.rst``
+50     4e1e0eb*  detail route 4  -       -       -       7444      41307   -       ``10_release_run.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================

@@ -37,7 +37,11 @@ tree (runs 40 and 41, 11,570), and the kit's transition limit in place of
 the design-wide 0.75 ns (runs 43, 44 and 49, 7,444 to 7,482). The spine,
 which holds nearly all logic between the two rows of SRAMs, is 66.5 to
 70.4% full by column and short on met3 under columns c3 and c4, and 3,356
-of the overflow are detours over the macros (record 10, section 1).
+of the overflow are detours over the macros (record 10, section 1). A
+fourth pass of detailed routing on run 49's global route, which the flow
+does not run, took the router's count from 76,458 to 41,307 (run 50,
+stopped in its fifth pass at the end of the session; record 10, section
+6), so more passes are the next step for the route.
 
 The release run took the flow from an empty work folder to GDS in 1 hour
 56 minutes, repeating run 44 (commit e4d8fa5, the same flow inputs) to the
@@ -95,7 +99,7 @@ those of `runs/runs.rst`.
 | SRAM address and mask pin slew, ss | 0.75 ns (the flow's) | 2.699 ns, 33 of 220 pins over | `scripts/sram_slew.tcl`, run 49 |
 | Slew and capacitance, ss | kit limits, 1.5 ns | 1,628 and 385 pins over | sign-off `electrical`, run 49 |
 | Global route overflow | 0 | 7,444 | run 49 (run 44 the same) |
-| Detailed routing violations | 0 | 76,458 after three passes (router); 34,780 and 25,029 shorts by the sign-off's routing check | run 49 |
+| Detailed routing violations | 0 | 76,458 after three passes (router); 34,780 and 25,029 shorts by the sign-off's routing check; 41,307 after a fourth pass (run 50) | run 49, run 50 |
 | DRC markers | 0 | 17,265 | sign-off `drc`, run 49 |
 | LVS | clean | 3,413 shorts, no opens; 1,586 wires on the SRAMs' inner met1 | sign-off `lvs`, run 49 |
 | Antenna | 0 | 1,290 nets over the ratio | sign-off `antenna`, run 49 |
