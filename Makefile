@@ -35,6 +35,7 @@ model-check:
 own-tests: model-check
 	tests/halfiter_bound.sh
 	tests/xprop_reset.sh
+	tests/route_rounds.sh
 
 loop-margin: place
 	openroad -exit -no_splash -threads $(THREADS) scripts/loop_margin.tcl

@@ -28,7 +28,11 @@ Target             Work                                Database
                    placement
 ``cts``            clock tree, SDC read again, repair  ``4_cts.odb``
 ``grt``            global routing                      ``5_1_grt.odb``
-``route``          detailed routing, filler cells      ``5_route.odb``
+``route-first``    detailed routing, three passes      ``route_round_0.odb``
+``route-rounds``   detailed routing continued, every   ``5_2_route.odb``
+                   pass saved, until the count stops
+                   falling
+``route``          filler cells                        ``5_route.odb``
 ``finish``         extraction, final reports, GDS      ``6_final.gds``
 ``synth-units``    cells by unit (text table)          -
 ``place-image``    picture of the placed cells         ``build/flow/tdec_placed.png``
@@ -121,8 +125,15 @@ Routing         antenna repair after routing    none in the first routed pass,
                                                 which leaves antennas to
                                                 sign-off
                                                 (``SKIP_ANTENNA_REPAIR_POST_DRT``)
-Routing         detailed routing passes         three, up to the end iteration
-                                                2 of ``DETAILED_ROUTE_END_ITERATION``
+Routing         detailed routing passes         three in the flow's stage, up to
+                                                the end iteration 2 of
+                                                ``DETAILED_ROUTE_END_ITERATION``,
+                                                then rounds (section 12)
+Routing         ``ROUTE_PATIENCE``,             3 and 40 (``flow/route_rounds.mk``):
+                ``ROUTE_ROUND_END_ITERATION``   a round stops after three passes
+                                                without 1% off the best count, or
+                                                at pass 40 of the router's
+                                                schedule
 Routing         ``ROUTE_THREADS``               12 threads from detailed routing
                                                 on, 8 before it
 Finish          ``POST_DENSITY_FILL_TCL``       ``flow/finish.tcl``: a net named
@@ -740,3 +751,41 @@ The edit took 6 minutes and the incremental global route after it about 20
 on one thread. One pass of detailed routing (22 minutes at twelve threads)
 left 243,887 violations on a base with 86,372, and the ECO's sign-off is
 open on the same checks as the base's (record 09).
+
+12 Detailed routing rounds
+==========================
+
+The router cannot resume its own schedule: given a routed database it keeps
+the wires it finds, routes only nets without wires in its passes 0 to 2,
+and from pass 3 on repairs the violations that are left with the costs of
+its schedule from pass 3. Run 59 (record 12) read run 56's routed database
+(70,214 violations after three passes) so: passes 0 to 2 took two minutes
+each at four threads and left the count within 70 of where it was.
+
+The flow therefore routes in two steps:
+
+- ``route-first`` is ORFS's detailed routing stage with three passes, as
+  before, and renames its database ``route_round_0.odb``.
+- ``route-rounds`` (``flow/route_rounds.sh``) starts a round from the best
+  database so far (``flow/detail_route_round.tcl``). The router writes its
+  database after every pass (its debug setting ``snapshot`` with a folder
+  of the round's own). The script follows the router's log and writes
+  each pass, with its count and database, into
+  ``route_rounds/passes.txt`` once the next pass has started; it keeps only
+  the best and the newest database of the round. It stops the router when
+  ``ROUTE_PATIENCE`` passes from pass 3 on have not taken 1% off the best
+  count, and the round ends by itself at zero violations or at pass
+  ``ROUTE_ROUND_END_ITERATION``. The best database becomes
+  ``5_2_route.odb``.
+- ``route`` adds the filler cells as before.
+
+A stopped run resumes: the next ``make route`` starts a new round from the
+best pass in ``passes.txt``. The rounds' stamp is the hash of their inputs,
+their settings and ``route_round_0.odb``; a new stamp clears them. A run
+whose three passes are already built (as in run 56's work folder) keeps
+them, since ``route-first`` has the stamp of the former ``route`` stage.
+The script fails when a log holds no count, when a pass's database is
+missing or when the router fails; its logic was tried on a stand-in router
+that prints given counts (stop after three stale passes, resume from the
+best pass, zero violations, a new stamp, a failing router, a log without a
+count), not committed.

@@ -104,6 +104,14 @@ table gives every run and own test, with what it shows.
        unknown after reset, no bit of ``dec_data`` or ``dec_last`` is unknown
        while ``dec_valid`` is high, and the words equal the model's. It takes
        about 20 s.
+   * - ``tests/route_rounds.sh``
+     - The flow's detailed routing rounds (``flow/route_rounds.sh``) with a
+       stand-in router that prints given counts: the stop after three passes
+       without 1% off the best count, a finished run left as it is, a resumed
+       run from the best pass to zero violations, a new stamp that clears the
+       passes, and failures on a failing router and on a log without a count.
+       It takes about 20 s. A copy of the script whose stop never fires fails
+       it in three cases.
 
 3 Limits
 ========

@@ -9,6 +9,8 @@ FLOW_THREADS ?= 8
 # cores left for reports beside them. Results repeat exactly only at the
 # same counts.
 ROUTE_THREADS ?= 12
+# Rounds of detailed routing after the flow's stage.
+include $(dir $(lastword $(MAKEFILE_LIST)))route_rounds.mk
 DESIGN_JSON  ?= design.json
 
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/tdec/base
@@ -43,6 +45,8 @@ CTS_INPUTS       = $(FLOW_COMMON) flow/cts.mk flow/cts.tcl flow/padding.tcl flow
                    flow/clock_root.tcl
 GRT_INPUTS       = $(FLOW_COMMON) flow/route.mk flow/global_route.tcl flow/padding.tcl
 ROUTE_INPUTS     = $(FLOW_COMMON) flow/route.mk flow/detail_route.mk
+ROUND_INPUTS     = $(ROUTE_INPUTS) flow/route_rounds.mk flow/route_rounds.sh \
+                   flow/detail_route_round.tcl
 FINISH_INPUTS    = $(FLOW_COMMON) flow/route.mk flow/detail_route.mk flow/finish.tcl
 
 # A stage runs again only when the content of its inputs, the tools or the
@@ -70,7 +74,7 @@ endef
 # Stages
 # ------------------------------------------------------------------------------
 
-.PHONY: flow-views synth floorplan place detail-place cts grt route finish
+.PHONY: flow-views synth floorplan place detail-place cts grt route-first route-rounds route finish
 
 flow-views:
 	@tclsh flow/views.tcl $(FLOW_WORK)/views
@@ -97,8 +101,29 @@ cts: detail-place
 grt: cts
 	$(call flow_stage,grt,$(GRT_INPUTS),4_cts.odb,5_1_grt.odb,do-5_1_grt)
 
-route: grt
-	$(call flow_stage,route,$(ROUTE_INPUTS),5_1_grt.odb,5_route.odb,NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+# Detailed routing runs as the flow's stage (three passes, round 0) and then
+# in rounds that save every pass and stop when the count stops falling
+# (flow/route_rounds.sh). A stopped run resumes from its best pass.
+route-first: grt
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$($(call flow_hash,$(ROUTE_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb)); \
+	if [ -f $(FLOW_RESULTS)/route_round_0.odb ] && [ "$$hash" = "$$(cat $(FLOW_STAMPS)/route 2>/dev/null)" ]; then \
+	    echo "route: up to date"; \
+	else \
+	    rm -f $(FLOW_STAMPS)/route; \
+	    start=$$(date +%s); \
+	    $(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route || exit 1; \
+	    mv $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/route_round_0.odb; \
+	    echo "route $$(( $$(date +%s) - start )) s" >> $(FLOW_WORK)/stage_times.txt; \
+	    echo $$hash > $(FLOW_STAMPS)/route; \
+	fi
+
+route-rounds: route-first
+	flow/route_rounds.sh $(abspath $(FLOW_WORK)) $(ROUTE_THREADS) $(ROUTE_ROUND_END_ITERATION) \
+	    $(ROUTE_PATIENCE) $$($(call flow_hash,$(ROUND_INPUTS)))
+
+route: route-rounds
+	$(call flow_stage,route-fill,$(ROUND_INPUTS),5_2_route.odb,5_route.odb,NUM_CORES=$(ROUTE_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc)
 
 finish: route
 	$(call flow_stage,finish,$(FINISH_INPUTS),5_route.odb,6_final.gds,NUM_CORES=$(ROUTE_THREADS) \

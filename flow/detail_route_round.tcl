@@ -1,0 +1,27 @@
+# ------------------------------------------------------------------------------
+# detail_route_round.tcl    Detailed routing continued from a routed database
+# ------------------------------------------------------------------------------
+
+# Reads a routed database and routes it again. On a routed database the
+# router keeps the wires it finds: its passes 0 to 2 route only nets without
+# wires, and from pass 3 on it repairs the violations that are left, with the
+# costs of its own schedule. The router writes the database after every pass
+# into ROUTE_SNAPSHOTS (drt_iterN.odb), so that flow/route_rounds.sh can stop
+# it once the count has stopped falling, or resume after a stop.
+
+foreach name {ROUTE_IN ROUTE_OUT ROUTE_END_ITER ROUTE_DRC ROUTE_SNAPSHOTS} {
+    if {![info exists ::env($name)]} {
+        puts "detail_route_round: FAIL  $name is not set"
+        exit 1
+    }
+}
+if {![file readable $::env(ROUTE_IN)]} {
+    puts "detail_route_round: FAIL  cannot read $::env(ROUTE_IN)"
+    exit 1
+}
+
+read_db $::env(ROUTE_IN)
+set_debug_level DRT snapshot 1
+detailed_route_debug -snapshot_dir $::env(ROUTE_SNAPSHOTS)
+detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1
+write_db $::env(ROUTE_OUT)

@@ -1,0 +1,167 @@
+#!/bin/bash
+# ------------------------------------------------------------------------------
+# route_rounds.sh    Detailed routing continued until the count stops falling
+# ------------------------------------------------------------------------------
+#
+# usage: route_rounds.sh WORK THREADS END_ITER PATIENCE INPUT_HASH
+#
+# The flow's detailed routing stage leaves route_round_0.odb after its three
+# passes. A round (flow/detail_route_round.tcl) routes the best database so
+# far again, and the router saves the database after every pass. This script
+# follows the router's log and writes each pass into route_rounds/passes.txt
+# (round, pass, violations, database under the results folder) once its
+# database is complete. It stops
+# the round when PATIENCE passes from pass 3 on have not taken 1% off the
+# best count, when the router reaches zero or its last pass (END_ITER), and
+# keeps only the best and the newest database of the round.
+#
+# A stopped run resumes: the next call starts a new round from the best
+# database in passes.txt. passes.txt and the databases belong to the stamp
+# in route_rounds/stamp, the hash of the stage inputs, the settings and
+# route_round_0.odb; another stamp clears them. The best database becomes
+# 5_2_route.odb.
+
+set -euo pipefail
+
+if [ $# -ne 5 ]; then
+    echo "route_rounds: FAIL  usage: route_rounds.sh WORK THREADS END_ITER PATIENCE INPUT_HASH"
+    exit 1
+fi
+work=$1
+threads=$2
+end_iter=$3
+patience=$4
+input_hash=$5
+
+results=$work/results/sky130hd/tdec/base
+logs=$work/logs/sky130hd/tdec/base
+reports=$work/reports/sky130hd/tdec/base
+dir=$results/route_rounds
+flow_dir=$(cd "$(dirname "$0")" && pwd)
+
+fail() {
+    echo "route_rounds: FAIL  $*"
+    exit 1
+}
+
+counts_in() {
+    grep -E '^\[INFO DRT-0199\] +Number of violations = [0-9]+\.$' "$1" | grep -oE '[0-9]+\.$' | tr -d . || true
+}
+
+best_line() {
+    sort -k3,3n "$dir/passes.txt" | head -1
+}
+
+# ------------------------------------------------------------------------------
+# Stamp and round 0
+# ------------------------------------------------------------------------------
+
+[ -f "$results/route_round_0.odb" ] || fail "no $results/route_round_0.odb"
+[ -f "$logs/5_2_route.log" ] || fail "no $logs/5_2_route.log"
+stamp=$({ echo "$input_hash $end_iter $patience"; sha256sum < "$results/route_round_0.odb"; } | sha256sum | cut -c1-64)
+if [ "$stamp" != "$(cat "$dir/stamp" 2>/dev/null)" ]; then
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    count=$(counts_in "$logs/5_2_route.log" | tail -1)
+    [ -n "$count" ] || fail "no violation count in $logs/5_2_route.log"
+    echo "0 2 $count route_round_0.odb" > "$dir/passes.txt"
+    echo "$stamp" > "$dir/stamp"
+fi
+
+# ------------------------------------------------------------------------------
+# Rounds
+# ------------------------------------------------------------------------------
+
+while [ ! -f "$dir/done" ]; do
+    read -r _ _ best_count start_db < <(best_line)
+    start_db=$results/$start_db
+    [ -f "$start_db" ] || fail "best database $start_db is missing"
+    if [ "$best_count" -eq 0 ]; then
+        touch "$dir/done"
+        break
+    fi
+    round=$(( $(cut -d' ' -f1 "$dir/passes.txt" | sort -n | tail -1) + 1 ))
+    snapshots=$dir/round_$round
+    log=$logs/5_2_route_round_$round.log
+    mkdir -p "$snapshots"
+    echo "route round $round: from $start_db ($best_count violations)"
+    start=$(date +%s)
+    env ROUTE_IN="$start_db" ROUTE_OUT="$snapshots/final.odb" ROUTE_END_ITER="$end_iter" \
+        ROUTE_DRC="$reports/5_route_drc_round_$round.rpt" ROUTE_SNAPSHOTS="$snapshots" \
+        openroad -exit -no_splash -threads "$threads" "$flow_dir/detail_route_round.tcl" \
+        > "$log" 2>&1 &
+    router=$!
+    trap 'kill $router 2>/dev/null || true' EXIT
+
+    recorded=0
+    stale=0
+    stopped=0
+    while true; do
+        running=1
+        if ! kill -0 "$router" 2>/dev/null; then
+            running=0
+            rc=0
+            wait "$router" || rc=$?
+            [ "$rc" -eq 0 ] || fail "round $round: the router failed ($rc), see $log"
+        fi
+        mapfile -t counts < <(counts_in "$log")
+        # A pass's database is complete once the next pass has started, or
+        # once the router has ended.
+        started=$(grep -cE '^\[INFO DRT-0195\] Start [0-9]+(st|nd|rd|th) optimization iteration' "$log" || true)
+        complete=$(( running ? started - 1 : ${#counts[@]} ))
+        while [ "$recorded" -lt "$complete" ] && [ "$recorded" -lt "${#counts[@]}" ]; do
+            pass=$recorded
+            count=${counts[$pass]}
+            db=route_rounds/round_$round/drt_iter$pass.odb
+            if [ ! -f "$results/$db" ]; then
+                [ "$running" -eq 0 ] && [ "$pass" -eq $(( ${#counts[@]} - 1 )) ] || \
+                    fail "round $round: no database for pass $pass"
+                db=route_rounds/round_$round/final.odb
+                [ -f "$results/$db" ] || fail "round $round: no final database"
+            fi
+            read -r _ _ best_count _ < <(best_line)
+            echo "$round $pass $count $db" >> "$dir/passes.txt"
+            echo "route round $round pass $pass: $count violations"
+            if [ "$pass" -ge 3 ]; then
+                if [ $(( count * 100 )) -lt $(( best_count * 99 )) ]; then
+                    stale=0
+                else
+                    stale=$(( stale + 1 ))
+                fi
+            fi
+            # Only the best and the newest database of the round are kept.
+            read -r _ _ _ keep < <(best_line)
+            # Only the passes recorded before this one are candidates, since
+            # the router may have written later ones already.
+            for (( old_pass = 0; old_pass < pass; old_pass++ )); do
+                old=route_rounds/round_$round/drt_iter$old_pass.odb
+                [ "$old" = "$keep" ] || rm -f "$results/$old"
+            done
+            recorded=$(( recorded + 1 ))
+        done
+        if [ "$running" -eq 0 ]; then
+            [ "$recorded" -eq "${#counts[@]}" ] || fail "round $round: passes left unrecorded"
+            touch "$dir/done"
+            break
+        fi
+        if [ "$stale" -ge "$patience" ]; then
+            echo "route round $round: $patience passes without 1% off the best count, stopped"
+            kill "$router" 2>/dev/null || true
+            wait "$router" 2>/dev/null || true
+            stopped=1
+            touch "$dir/done"
+            break
+        fi
+        sleep 20
+    done
+    trap - EXIT
+    echo "route-round-$round $(( $(date +%s) - start )) s" >> "$work/stage_times.txt"
+    [ "$stopped" -eq 1 ] && break
+done
+
+read -r round pass best_count best_db < <(best_line)
+best_db=$results/$best_db
+[ -f "$best_db" ] || fail "best database $best_db is missing"
+echo "route rounds: round $round pass $pass kept, $best_count violations"
+cp "$best_db" "$results/5_2_route.odb"
+echo "$best_count" > "$results/5_2_route.count"
