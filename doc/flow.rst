@@ -36,7 +36,8 @@ Target             Work                                Database
 ``finish``         extraction, final reports, GDS      ``6_final.gds``
 ``synth-units``    cells by unit (text table)          -
 ``place-image``    picture of the placed cells         ``build/flow/tdec_placed.png``
-``routed-image``   the flow's routing picture, scaled  ``build/flow/tdec_routed.png``
+``routed-image``   the final routing, scaled, no       ``build/flow/tdec_routed.png``
+                   markers
 =================  ==================================  =====================
 
 Each stage reads its settings from a file of its own (``flow/synth.mk`` to

@@ -155,10 +155,13 @@ congestion-image:
 	                $(abspath $(FLOW_WORK))/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef" \
 	    klayout -zz -r flow/image.py
 
-# The flow's picture of the final routing, with the router's violations
-# marked, scaled down for the documents.
+# The final routing as the flow draws it, without the router's markers,
+# which are those of the first detailed routing stage (flow/routed_view.tcl),
+# scaled down for the documents.
 routed-image:
-	env IMAGE_IN=$(FLOW_REPORTS)/final_routing.webp.png IMAGE_PNG=$(abspath $(FLOW_WORK))/tdec_routed.png \
+	env VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_IMAGE=$(abspath $(FLOW_WORK))/routed_view.webp \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -threads 2 flow/routed_view.tcl
+	env IMAGE_IN=$(abspath $(FLOW_WORK))/routed_view.webp.png IMAGE_PNG=$(abspath $(FLOW_WORK))/tdec_routed.png \
 	    klayout -zz -r flow/routed_image.py
 
 flow-clean:
