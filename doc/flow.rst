@@ -110,7 +110,12 @@ Clock tree      ``SKIP_CTS_REPAIR_TIMING``,     1 and ``flow/cts.tcl``, which
                                                 the branches, repairs
                                                 clock slew, puts the trunk rule
                                                 on, reads the constraints again
-                                                with the tree built and repairs
+                                                with the tree built, repairs
+                                                slew, capacitance and fanout
+                                                (the tree builder moves each
+                                                clock gate away from its
+                                                enable's logic; record 12) and
+                                                then timing
 Clock tree      ``HOLD_SLACK_MARGIN``           0.05 ns
 Routing         ``PRE_GLOBAL_ROUTE_TCL``        ``flow/global_route.tcl``: layer
                                                 adjustments 0.45, 0.2, 0.1 and

@@ -54,8 +54,13 @@ set_propagated_clock [all_clocks]
 # Repair
 # ------------------------------------------------------------------------------
 
+# The tree builder moves each clock gate to the middle of its registers,
+# away from the logic of its enable, which then drives up to 0.6 mm of wire
+# from a drive-1 gate (12 ns of slew at sign-off in run 61). Slew,
+# capacitance and fanout are repaired before timing.
 source $::env(TDEC_FLOW_DIR)/padding.tcl
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose
