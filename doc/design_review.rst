@@ -13,7 +13,8 @@ by their script, and flow results by their stage.
 
 Findings R35 to R38 came from a second reading of the plan, later than the
 first, and each was run on the design as it then stood. Findings R39 to R43
-came from a reading of release run 49's records against the plan.
+came from a reading of release run 49's records against the plan, and R44
+to R47 from the runs of record 12 on release run 56's work folder.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +297,45 @@ came from a reading of release run 49's records against the plan.
      - c0 to c4 everywhere
      - ``scripts/routing_budget.tcl`` labels its spine segments c0 to c4;
        record 11 and later use that naming
+   * - R44
+     - the flow stops detailed routing after three passes, and a router
+       asked for more writes nothing until its last pass, so a stop of the
+       machine loses them all; run 56 ends at 70,214 violations
+     - serious
+     - detailed routing goes on in rounds that save every pass, stop when
+       three passes take less than 1% off the best count, and resume from
+       the best pass (``flow/route_rounds.sh``)
+     - ``tests/route_rounds.sh`` in CI; run 61 on run 56's routed database
+       (record 12)
+   * - R45
+     - the unused port-1 chip select of ``u_tone`` is tied from a cell in
+       the c0|c1 channel over the north margin, about 400 um of wire to a
+       pin where the margin has no rows; the antenna repair's eleven diodes
+       for it cannot be placed (DPL-0036), and the repair stops, after
+       global routing (run 40, record 09) and after detailed routing alike
+     - moderate
+     - open: a tie and diodes within reach of such pins, before antenna
+       repair goes into the flow
+     - run 62 (record 12)
+   * - R46
+     - the routing rounds reroute the three trunk nets, which carry the
+       ``clock_trunk`` rule of double width and spacing, and leave them in
+       two to four pieces; the flow's own three passes leave them whole
+     - serious
+     - open: whether the rounds' pass databases or the rerouting under the
+       rule break them is not yet known; a round run to its own end, or the
+       trunk rerouted after the rounds, decides it
+     - sign-off ``routing``, ``lvs`` and ``parasitics`` of run 61 (fail)
+   * - R47
+     - the tree builder moves each clock gate to the middle of its
+       registers, away from the logic of its enable, and nothing after the
+       tree repairs slew or capacitance: a ``nor2_1`` drives a gate 575 um
+       away at 11.99 ns of slew, the worst setup path of run 61 (-3.599 ns)
+     - serious
+     - slew, capacitance and fanout repaired after the tree, before timing
+       (``flow/cts.tcl``, commit d6e3505)
+     - run 63 at the tree: no slew or capacitance miss (140 and 63 on run
+       56's); the routed result is open
 
 Open risk: the turbo permutation, puncture patterns and channel interleaver of
 IEEE 1901 were not found in the material available, so the block uses its own

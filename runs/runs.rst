@@ -17,7 +17,9 @@ run 17 is left out, since its router settings made its overflow meaningless,
 as are runs 34 and 35, which repeated run 33.
 "detail route 3" gives the router's violations after three passes of
 detailed routing in the DRC column, "detail route 2" after two, "detail
-route 1" after one and "detail route 4" after four. "GDS, sign-off" gives the figures of the
+route 1" after one and "detail route 4" after four; "round pass N" gives
+the count after pass N of the routing rounds that follow the first three
+passes (record 12). "GDS, sign-off" gives the figures of the
 whole sign-off run on the GDS: WNS on ``clk`` in mode func with the
 sign-off's extraction, the worst hold over both modes and three corners,
 the DRC deck's markers and the cell area of the final database. "ECO,
@@ -95,4 +97,12 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 56     6122c40   detail route 3  -       -       -       6617      70214   -       ``11_closure_attempts.rst``
 56     6122c40   GDS, sign-off   -3.642  -       -0.853  6617      15607   912355  ``11_closure_attempts.rst``
 56     6122c40   ECO, sign-off   -9.809  -       -0.092  -         23155   931151  ``11_closure_attempts.rst``
+57     6122c40*  detail route 3  -       -       -       6617      70214   -       ``12_route_rounds.rst``
+58     6122c40*  global route    -0.098  -0.098  -0.008  6810      -       -       ``12_route_rounds.rst``
+59     6122c40*  round pass 2    -       -       -       6617      70284   -       ``12_route_rounds.rst``
+60     6122c40*  global route    0.000   0.000   0.018   6594      -       -       ``12_route_rounds.rst``
+61     b94e24d   round pass 11   -       -       -       6617      6584    -       ``12_route_rounds.rst``
+61     b94e24d   GDS, sign-off   -3.599  -       -0.859  6617      2028    912355  ``12_route_rounds.rst``
+62     b94e24d*  antenna repair  -       -       -       -         -       -       ``12_route_rounds.rst``
+63     d6e3505   global route    -0.030  -0.030  0.018   6930      -       -       ``12_route_rounds.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
