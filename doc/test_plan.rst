@@ -109,9 +109,10 @@ table gives every run and own test, with what it shows.
        stand-in router that prints given counts: the stop after three passes
        without 1% off the best count, a finished run left as it is, a resumed
        run from the best pass to zero violations, a new stamp that clears the
-       passes, and failures on a failing router and on a log without a count.
-       It takes about 20 s. A copy of the script whose stop never fires fails
-       it in three cases.
+       passes, a pin without access that is listed for the next round, and
+       failures on a failing router and on a log without a count. It takes
+       about 20 s. A copy of the script whose stop never fires fails it in
+       four cases, and one that does not list the pin in two.
 
 3 Limits
 ========

@@ -21,6 +21,37 @@ if {![file readable $::env(ROUTE_IN)]} {
 }
 
 read_db $::env(ROUTE_IN)
+
+# On a routed database the router can stop in its first pass on a pin whose
+# access it cannot build again (DRT-1231). The nets of such pins, listed in
+# ROUTE_UNROUTE by flow/route_rounds.sh, lose their wires and are routed
+# anew.
+set block [ord::get_db_block]
+if {[info exists ::env(ROUTE_UNROUTE)] && [file readable $::env(ROUTE_UNROUTE)]} {
+    set stream [open $::env(ROUTE_UNROUTE)]
+    set pins [split [string trim [read $stream]] "\n"]
+    close $stream
+    set unrouted 0
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            puts "detail_route_round: FAIL  no instance for pin $pin"
+            exit 1
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "detail_route_round: FAIL  no net on pin $pin"
+            exit 1
+        }
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
+    }
+    utl::info FLW 130 "detail_route_round: wires of $unrouted nets removed for [llength $pins] pins"
+}
 set_debug_level DRT snapshot 1
 detailed_route_debug -snapshot_dir $::env(ROUTE_SNAPSHOTS)
 detailed_route -output_drc $::env(ROUTE_DRC) -droute_end_iter $::env(ROUTE_END_ITER) -verbose 1

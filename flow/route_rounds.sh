@@ -16,10 +16,12 @@
 # keeps only the best and the newest database of the round.
 #
 # A stopped run resumes: the next call starts a new round from the best
-# database in passes.txt. passes.txt and the databases belong to the stamp
-# in route_rounds/stamp, the hash of the stage inputs, the settings and
-# route_round_0.odb; another stamp clears them. The best database becomes
-# 5_2_route.odb.
+# database in passes.txt. A round that stops on pins without access
+# (DRT-1231) starts again with the wires of their nets removed
+# (route_rounds/unroute.txt), three times at most. passes.txt and the
+# databases belong to the stamp in route_rounds/stamp, the hash of the
+# stage inputs, the settings and route_round_0.odb; another stamp clears
+# them. The best database becomes 5_2_route.odb.
 
 set -euo pipefail
 
@@ -88,7 +90,7 @@ while [ ! -f "$dir/done" ]; do
     start=$(date +%s)
     env ROUTE_IN="$start_db" ROUTE_OUT="$snapshots/final.odb" ROUTE_END_ITER="$end_iter" \
         ROUTE_DRC="$reports/5_route_drc_round_$round.rpt" ROUTE_SNAPSHOTS="$snapshots" \
-        openroad -exit -no_splash -threads "$threads" "$flow_dir/detail_route_round.tcl" \
+        ROUTE_UNROUTE="$dir/unroute.txt" openroad -exit -no_splash -threads "$threads" "$flow_dir/detail_route_round.tcl" \
         > "$log" 2>&1 &
     router=$!
     trap 'kill $router 2>/dev/null || true' EXIT
@@ -96,12 +98,25 @@ while [ ! -f "$dir/done" ]; do
     recorded=0
     stale=0
     stopped=0
+    again=0
     while true; do
         running=1
         if ! kill -0 "$router" 2>/dev/null; then
             running=0
             rc=0
             wait "$router" || rc=$?
+            # A pin without access (DRT-1231) stops the router on a routed
+            # database: its net loses its wires in the next round, three
+            # times at most.
+            pins=$(grep -oE '^\[ERROR DRT-1231\] Pin .* does not have access point' "$log" | \
+                   sed -E 's/^\[ERROR DRT-1231\] Pin (.*) does not have access point$/\1/' || true)
+            if [ "$rc" -ne 0 ] && [ -n "$pins" ] && [ "$(cat "$dir/retries" 2>/dev/null || echo 0)" -lt 3 ]; then
+                echo "$pins" >> "$dir/unroute.txt"
+                echo $(( $(cat "$dir/retries" 2>/dev/null || echo 0) + 1 )) > "$dir/retries"
+                echo "route round $round: no access to $(echo "$pins" | wc -l) pins, their nets are routed anew"
+                again=1
+                break
+            fi
             [ "$rc" -eq 0 ] || fail "round $round: the router failed ($rc), see $log"
         fi
         mapfile -t counts < <(counts_in "$log")
@@ -157,6 +172,7 @@ while [ ! -f "$dir/done" ]; do
     trap - EXIT
     echo "route-round-$round $(( $(date +%s) - start )) s" >> "$work/stage_times.txt"
     [ "$stopped" -eq 1 ] && break
+    [ "$again" -eq 1 ] && continue
 done
 
 read -r round pass best_count best_db < <(best_line)

@@ -36,6 +36,13 @@ touch "$scratch/flow/detail_route_round.tcl"
 # time a pass takes, and ROUTER_EXIT the exit code after the last count.
 cat > "$scratch/bin/openroad" <<'EOF'
 #!/bin/bash
+# ROUTER_NO_ACCESS names a pin that has no access point until it is listed
+# in ROUTE_UNROUTE.
+if [ -n "${ROUTER_NO_ACCESS:-}" ] && ! grep -qxF "$ROUTER_NO_ACCESS" "$ROUTE_UNROUTE" 2>/dev/null; then
+    echo "[INFO DRT-0195] Start 0th optimization iteration."
+    echo "[ERROR DRT-1231] Pin $ROUTER_NO_ACCESS does not have access point"
+    exit 1
+fi
 pass=0
 for count in $ROUTER_COUNTS; do
     echo "[INFO DRT-0195] Start ${pass}th optimization iteration."
@@ -119,6 +126,15 @@ fi
 run_case stamp "60000 60000 60000 50000" 0.2 two 0 50000 "pass 3"
 if grep -q "^1 7 " "$results/route_rounds/passes.txt"; then
     fail "stamp: passes of the old stamp kept"
+fi
+
+# A pin without access stops the round once; the next round lists it and
+# ends at zero violations.
+rm -f "$results/route_rounds/done"
+ROUTER_NO_ACCESS='u_ilv/index_pos\[4\]$_DFFE_PN0P_/RESET_B' \
+    run_case access "50000 50000 50000 0" 0.2 two 0 0 "final"
+if ! grep -qxF 'u_ilv/index_pos\[4\]$_DFFE_PN0P_/RESET_B' "$results/route_rounds/unroute.txt" 2>/dev/null; then
+    fail "access: the pin is not listed for the next round"
 fi
 
 # A failing router fails the script.
