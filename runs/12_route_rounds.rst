@@ -106,7 +106,11 @@ its first pass::
     have access point
 
 which the router raises on a routed database for a pin whose access it
-cannot build again; the round fails and the flow stops, as it should.
+cannot build again; the round failed and the flow stopped. Commit 20568c6
+lists such pins and removes the wires of their nets at the start of the
+next round. Run 65 did that by hand for this pin on pass 11's database,
+at three threads: the router's first pass then ran through and ended at
+6,695 violations (the net routed anew among them).
 
 5 Run 61: sign-off of the rounds' database
 ==========================================
@@ -271,16 +275,34 @@ met1 / met2 / met3 / met4                  2,062 / 2,110 /  2,140 / 2,208 /
 =========================================  ===============  ===============
 
 Overflow rises by 5%, as legalization moves cells around the new buffers;
-the repair is kept, since without it no route closes the enables. The
-release flow from the tree on (run 64) was started in run 56's work folder
-with this commit and runs the rounds after its three passes; its figures
-go into the next record.
+the repair is kept, since without it no route closes the enables.
+
+Run 64 is ``make route-rounds`` of the commits after d6e3505 in run 56's
+work folder, so that placement stays run 56's and the flow runs again from
+the tree on, at the pinned thread counts. Its tree and global route repeat
+run 63's to the figure (WNS -0.030 ns after the tree, 6,930 of overflow),
+and its three passes of detailed routing left 115,688, 75,375 and 70,887
+violations, against run 56's 114,978, 75,524 and 70,214. Its rounds then
+went on::
+
+    round 0  pass 2    70,887
+    round 1  pass 0    70,960
+             pass 1    70,971
+             pass 2    70,981
+             pass 3    39,124   (run 61: 37,625)
+             pass 4    22,646   (run 61: 23,176)
+             pass 5    16,502   (run 61: 16,519)
+
+The run was still in its rounds when this record was written; a stop
+leaves its passes saved, and the next ``make route`` resumes from the best
+one.
 
 11 What is next
 ===============
 
 - Finish the rounds of run 64 (they resume from their best pass), then
-  decide R46 on a round that ends by itself, and sign off the routed base.
+  decide R46 on a round that ends by itself, and sign off the routed base
+  with the enables repaired.
 - Antenna repair needs a tie within reach of the unused SRAM pins on the
   margins (R45) before it can go into the flow.
 - The overflow and the clock spread are where record 11 left them: four

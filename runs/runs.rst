@@ -105,4 +105,8 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 61     b94e24d   GDS, sign-off   -3.599  -       -0.859  6617      2028    912355  ``12_route_rounds.rst``
 62     b94e24d*  antenna repair  -       -       -       -         -       -       ``12_route_rounds.rst``
 63     d6e3505   global route    -0.030  -0.030  0.018   6930      -       -       ``12_route_rounds.rst``
+64     20568c6   global route    -0.030  -0.030  0.018   6930      -       -       ``12_route_rounds.rst``
+64     20568c6   detail route 3  -       -       -       6930      70887   -       ``12_route_rounds.rst``
+64     20568c6   round pass 5    -       -       -       6930      16502   -       ``12_route_rounds.rst``
+65     20568c6   round pass 0    -       -       -       6617      6695    -       ``12_route_rounds.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================

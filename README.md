@@ -40,11 +40,13 @@ What the last runs show:
   time for sign-off. The routing check's shorts fell from 23,052 to 794,
   DRC markers from 15,607 to 2,028, LVS shorts from 3,541 to 142.
 - **Timing did not move with the route.** The worst setup path (-3.599 ns)
-  and most of the 1,657 slew misses are clock-gate enables that the tree
+  and the worst of the 1,657 slew misses are clock-gate enables that the tree
   builder moved away from their logic, on nets that nothing after the tree
   repaired. Commit d6e3505 repairs slew, capacitance and fanout after the
   tree: at the tree of run 56's placement that leaves no such miss (140
-  slew and 63 capacitance misses before). It is not yet routed.
+  slew and 63 capacitance misses before). Run 64 routes it
+  from the tree on; its rounds track run 61's (16,502 violations after
+  pass 5) and resume from their best pass.
 - **Open at the route:** global routing still ends with 6,617 of overflow in
   four bands across the spine (68.9% dense), the rounds break the trunk
   nets of the `clock_trunk` rule, antenna repair stops on one tie net of an
@@ -151,7 +153,7 @@ and coverage checks with the own tests (`make ci-function`, four threads),
 and the flow through global placement and scan stitching with the early
 sign-off run and the floorplan and scan check (`make ci-layout`, eight
 threads). `.ci/run` installs what is missing and calls it; on a clean
-clone with an empty HOME it took 9 minutes on commit 7d53c92. `make signoff` rebuilds the
+clone with an empty HOME it took 9 minutes on commit 7d53c92 and 11 on commit 20568c6, beside a routing run. `make signoff` rebuilds the
 design to GDS, then runs the base's sign-off and own scripts on the final
 database (`make signoff-base`) beside the kit-update ECO's stages (`make
 eco`), and then the ECO's sign-off and figures (`make eco-signoff`). In run
