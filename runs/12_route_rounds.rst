@@ -188,8 +188,8 @@ that drive 9.7 registers on average, since each gated net's registers are
 spread over up to a millimetre of the spine. ``CTS_ARGS`` replaces the
 platform's buffer list, so the tree builder chose ``clkbuf_16`` everywhere.
 Run 58 gave it ``-buf_list {clkbuf_4 clkbuf_8}``, ``-root_buf clkbuf_16``
-and ``-sink_clustering_buffer clkbuf_4`` (a change to ``flow/clock_trunk.tcl``
-on branch ``exp/cts-leaf``, not merged), from run 56's placement at four
+and ``-sink_clustering_buffer clkbuf_4`` (added to ``CTS_ARGS`` in
+``flow/clock_trunk.tcl`` for the run and not kept), from run 56's placement at four
 threads. Figures at the tree, with the placement's parasitics:
 
 ==========================================  ===============  ===============
@@ -218,8 +218,7 @@ spread grew by 0.8 ns. Run 58 is not adopted.
 
 Run 60 kept the buffers and asked the tree builder for clusters of up to 30
 registers within 100 um (``-sink_clustering_size 30
--sink_clustering_max_diameter 100``, branch ``exp/cts-cluster``, not
-merged). The builder reported::
+-sink_clustering_max_diameter 100`` in ``CTS_ARGS``, not kept). The builder reported::
 
     [INFO CTS-0204] A clustering solution was found from clustering size of 4
     and clustering diameter of 1366.
