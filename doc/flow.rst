@@ -100,6 +100,12 @@ Placement       ``ENABLE_DPO``                  0, since the placement improver
                                                 without it
 Legalizing      ``PRE_*_TCL``                   ``flow/padding.tcl``, one free
                                                 site beside every tie cell
+Placement       ``PRE_DETAIL_PLACE_TCL``        ``flow/detail_place.tcl``: the
+                                                padding, and each tie cell
+                                                that drives one SRAM pin and
+                                                nothing else moved to the row
+                                                site nearest that pin
+                                                (``flow/tie_place.tcl``, R45)
 Clock tree      ``PRE_CTS_TCL``                 ``flow/pre_cts.tcl``: padding, a
                                                 clkbuf_16 at each clock pin, the
                                                 trunk and its taps (section 10)
@@ -126,7 +132,11 @@ Routing         ``GLOBAL_ROUTE_ARGS``           twelve iterations, overflow
 Routing         ``SKIP_INCREMENTAL_REPAIR``     1, which leaves timing repair to
                                                 the ECO stage
 Routing         ``SKIP_ANTENNA_REPAIR``         1, since the repair at global
-                                                routing stalled
+                                                routing stops in legalization
+                                                on the diodes of a margin pin
+                                                (run 66); when it runs,
+                                                ``flow/global_route.tcl`` adds
+                                                the 30% ratio margin
 Routing         antenna repair after routing    none in the first routed pass,
                                                 which leaves antennas to
                                                 sign-off

@@ -39,7 +39,8 @@ FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.mk flow/floorplan.tcl flow/macr
                    flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl
 PLACE_INPUTS     = $(FLOW_COMMON) flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl \
                    flow/place_report.tcl
-DETAIL_INPUTS    = $(FLOW_COMMON) flow/place.mk flow/padding.tcl
+DETAIL_INPUTS    = $(FLOW_COMMON) flow/place.mk flow/padding.tcl flow/detail_place.tcl \
+                   flow/tie_place.tcl
 CTS_INPUTS       = $(FLOW_COMMON) flow/cts.mk flow/cts.tcl flow/padding.tcl flow/pre_cts.tcl \
                    flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_slew.tcl \
                    flow/clock_root.tcl

@@ -16,4 +16,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # violations and a crash on the placed trial netlist. Without it detailed
 # placement is clean.
 export ENABLE_DPO             = 0
-export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/padding.tcl
+# The hook pads the tie cells and moves the SRAMs' tie cells beside their
+# pins (flow/tie_place.tcl).
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place.tcl
