@@ -14,7 +14,8 @@ by their script, and flow results by their stage.
 Findings R35 to R38 came from a second reading of the plan, later than the
 first, and each was run on the design as it then stood. Findings R39 to R43
 came from a reading of release run 49's records against the plan, and R44
-to R47 from the runs of record 12 on release run 56's work folder.
+to R47 from the runs of record 12 on release run 56's work folder, and
+R48 from run 64's routing rounds (record 13).
 
 .. list-table::
    :header-rows: 1
@@ -314,9 +315,14 @@ to R47 from the runs of record 12 on release run 56's work folder.
        for it cannot be placed (DPL-0036), and the repair stops, after
        global routing (run 40, record 09) and after detailed routing alike
      - moderate
-     - open: a tie and diodes within reach of such pins, before antenna
-       repair goes into the flow
-     - run 62 (record 12)
+     - in part: each tie cell that drives one SRAM pin alone now stands at
+       the row site nearest that pin (``flow/tie_place.tcl``), 41 of 50
+       within 100 um; open for the eight port-1 pins on the west edge of
+       c0's macros, 404 to 422 um from the nearest row, beyond the
+       legalizer's reach, so antenna repair stays out of the flow
+     - run 62 (record 12); runs 66 and 67, whose repair after global
+       routing stopped again on eleven diodes, in run 67 on a logic net to
+       ``u_ext2``'s ``web0`` (record 13)
    * - R46
      - the routing rounds reroute the three trunk nets, which carry the
        ``clock_trunk`` rule of double width and spacing, and leave them in
@@ -324,7 +330,9 @@ to R47 from the runs of record 12 on release run 56's work folder.
      - serious
      - open: whether the rounds' pass databases or the rerouting under the
        rule break them is not yet known; a round run to its own end, or the
-       trunk rerouted after the rounds, decides it
+       trunk rerouted after the rounds, decides it; in run 64 the stage's
+       own database had each trunk in one piece and round 1's snapshot in
+       three, two and four (record 13)
      - sign-off ``routing``, ``lvs`` and ``parasitics`` of run 61 (fail)
    * - R47
      - the tree builder moves each clock gate to the middle of its
@@ -336,6 +344,14 @@ to R47 from the runs of record 12 on release run 56's work folder.
        (``flow/cts.tcl``, commit d6e3505)
      - run 63 at the tree: no slew or capacitance miss (140 and 63 on run
        56's); the routed result is open
+   * - R48
+     - no SRAM pin has a preferred access point stored in the database, so
+       each round on a routed database builds the SRAM pins' access again
+       and stops where wires block it (DRT-1231); run 64's rounds 2 to 4
+       stopped so on three SRAM pins and used up the three retries
+     - moderate
+     - open
+     - run 64 (record 13)
 
 Open risk: the turbo permutation, puncture patterns and channel interleaver of
 IEEE 1901 were not found in the material available, so the block uses its own

@@ -109,4 +109,7 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 64     20568c6   detail route 3  -       -       -       6930      70887   -       ``12_route_rounds.rst``
 64     20568c6   round pass 5    -       -       -       6930      16502   -       ``12_route_rounds.rst``
 65     20568c6   round pass 0    -       -       -       6617      6695    -       ``12_route_rounds.rst``
+66     7b7a784*  antenna repair  -0.030  -0.030  0.018   6766      -       -       ``13_ties_and_trunks.rst``
+66     7b7a784   global route    -0.030  -0.030  0.018   6766      -       -       ``13_ties_and_trunks.rst``
+67     7b7a784*  antenna repair  -       -       -       6766      -       -       ``13_ties_and_trunks.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
