@@ -33,6 +33,9 @@ export ROW_MARGIN              = 15
 export CHANNEL_OPEN_DEPTH      = 120
 export CHANNEL_MOUTH_DEPTH     = 20
 export MACRO_HALO              = 2.76
+# Rows kept in the north and south margins from the core's west edge, for
+# the tie cells and antenna diodes of column c0's port 1 pins (tapcell.tcl).
+export CORNER_ROW_LENGTH       = 75
 
 export MIN_ROUTING_LAYER     = met1
 export MIN_CLK_ROUTING_LAYER = met3
