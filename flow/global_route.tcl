@@ -46,11 +46,16 @@ if {[info commands ::tdec_stock_global_route] eq ""} {
 
 # The stock script repairs antennas without a margin. The sign-off's rule
 # needs 30% (record 09, section 7), so the margin is added to the call.
+# Its routing of the new diodes must let overflow through as the first
+# round did, or it spends its iterations on the spine's overflow (run 69).
 if {[info commands ::tdec_stock_repair_antennas] eq ""} {
     rename ::repair_antennas ::tdec_stock_repair_antennas
     proc ::repair_antennas {args} {
         if {"-ratio_margin" ni $args} {
             lappend args -ratio_margin 30
+        }
+        if {"-allow_congestion" ni $args} {
+            lappend args -allow_congestion
         }
         utl::info FLW 142 "global_route: repair_antennas $args"
         ::tdec_stock_repair_antennas {*}$args
