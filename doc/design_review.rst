@@ -315,14 +315,15 @@ R48 from run 64's routing rounds (record 13).
        for it cannot be placed (DPL-0036), and the repair stops, after
        global routing (run 40, record 09) and after detailed routing alike
      - moderate
-     - in part: each tie cell that drives one SRAM pin alone now stands at
-       the row site nearest that pin (``flow/tie_place.tcl``), 41 of 50
-       within 100 um; open for the eight port-1 pins on the west edge of
-       c0's macros, 404 to 422 um from the nearest row, beyond the
-       legalizer's reach, so antenna repair stays out of the flow
-     - run 62 (record 12); runs 66 and 67, whose repair after global
-       routing stopped again on eleven diodes, in run 67 on a logic net to
-       ``u_ext2``'s ``web0`` (record 13)
+     - each tie cell that drives one SRAM pin alone stands at the row site
+       nearest that pin (``flow/tie_place.tcl``), and row segments at the
+       west corners of the margins give column c0's port-1 pins sites
+       within 100 um (``flow/tapcell.tcl``, commit c1077a8); the repair
+       after global routing runs in the flow with the ratio margin and
+       ``-allow_congestion`` (commit 96d7935)
+     - run 70: five iterations legalize all 9,441 diodes and leave 15 nets
+       over the ratio on the global route; the routed result is open
+       (record 14)
    * - R46
      - the routing rounds reroute the three trunk nets, which carry the
        ``clock_trunk`` rule of double width and spacing, and leave them in
@@ -345,13 +346,15 @@ R48 from run 64's routing rounds (record 13).
      - run 63 at the tree: no slew or capacitance miss (140 and 63 on run
        56's); the routed result is open
    * - R48
-     - no SRAM pin has a preferred access point stored in the database, so
-       each round on a routed database builds the SRAM pins' access again
-       and stops where wires block it (DRT-1231); run 64's rounds 2 to 4
+     - each SRAM signal pin has exactly one access point, kept on the
+       master's pin for all ten macros (121 pins, one pattern class), and
+       none on the instances' pins, so a round on a routed database stops
+       where wires block that one point (DRT-1231); run 64's rounds 2 to 4
        stopped so on three SRAM pins and used up the three retries
      - moderate
-     - open
-     - run 64 (record 13)
+     - open: pin access asked for at least four points a pin still gives
+       one on every SRAM pin (run 68's global route)
+     - runs 64 and 68 (records 13 and 14)
 
 Open risk: the turbo permutation, puncture patterns and channel interleaver of
 IEEE 1901 were not found in the material available, so the block uses its own
@@ -408,3 +411,65 @@ matches the RTL-freeze core and the limit on the die area.
      - ``scripts/sram_slew.tcl``: 0.723 ns worst at run 43's clock tree
        (passes); 43 of 220 pins over, worst 4.882 ns, on run 41's
        unfinished route (open, ``sram_slew`` in ``signoff/pending``)
+
+3 Review of the corner rows
+===========================
+
+The row segments at the west corners of the margins (commit c1077a8) had a
+review of their own, apart from the work on the change, on run 69's
+floorplan, placement and clock tree and on run 68's placement. It read the
+change, the grid and tie scripts and the stage logs, and dumped rows, taps,
+supply wires and tie positions. It ran no DRC or LVS deck and saw no result
+of the antenna repair. The findings and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - K1
+     - a corner row shorter than about 46 um would end before the VDD
+       strap of the first met4 pair (x = 44.51 to 46.11 um) and leave its
+       VDD rail floating, and nothing checked the length
+     - minor
+     - the tap cell step stops on a length under 50 um (FLW-0143), seen
+       to fail at 30 um
+     - ``flow/tapcell.tcl``
+   * - K2
+     - the step reported twelve corner rows kept, where the halo then
+       removes two and ten remain
+     - minor
+     - the step counts the corner rows after the untapped ones are removed
+     - run 69's floorplan log
+   * - K3
+     - each corner's met4 pair reaches met5 through one via4 cut a net
+     - minor
+     - none; the corner holds only ties and taps, so the current is
+       negligible
+     - sign-off ``ir`` on the next routed database
+   * - K4
+     - the rails and their via stacks take 9 of 47 met1 tracks in the
+       south corner and 13 of 57 in the north; by run 68's guides the
+       south corner's met1 use rises from about 70% to 83%, below capacity
+     - minor
+     - none
+     - the routing budget of the next global route
+   * - K5
+     - every corner rail has a via stack to a strap of its own net, no tap
+       floats, every row keeps a tap within 27.83 um and none lies in the
+       halo; the eight c0 port-1 ties stand 5 to 99 um from their pins
+       (404 to 422 um in run 68), and only they and 35 taps occupy the
+       corner rows after the tree
+     - none
+     - none
+     - run 69 (record 14)
+   * - K6
+     - whether the antenna repair now ends was not seen by the review
+     - moderate
+     - run 69 legalized all 5,612 diodes of the first iteration, and its
+       next routing step needed ``-allow_congestion`` (commit 96d7935)
+     - run 70 ends the repair with 15 nets left (record 14)

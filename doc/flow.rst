@@ -79,6 +79,10 @@ Floorplan       ``POST_FLOORPLAN_TCL``          ``flow/scan_replace.tcl``
 Floorplan       ``TAPCELL_TCL``, ``PDN_TCL``    ``flow/tapcell.tcl``,
                                                 ``flow/pdn.tcl``
 Floorplan       ``MAX_ROUTING_LAYER``           ``met4``, with met5 for the grid
+Floorplan       ``CORNER_ROW_LENGTH``           75 um of the margin rows kept
+                                                at the west corners, for the
+                                                ties and diodes of column c0's
+                                                port 1 pins (run 69)
 Floorplan       ``CHANNEL_OPEN_DEPTH``          120 um of each channel beside its
                                                 mouth open to logic, the rest of
                                                 the channels and margins kept
@@ -131,12 +135,12 @@ Routing         ``GLOBAL_ROUTE_ARGS``           twelve iterations, overflow
                                                 allowed for the first pass
 Routing         ``SKIP_INCREMENTAL_REPAIR``     1, which leaves timing repair to
                                                 the ECO stage
-Routing         ``SKIP_ANTENNA_REPAIR``         1, since the repair at global
-                                                routing stops in legalization
-                                                on the diodes of a margin pin
-                                                (run 66); when it runs,
-                                                ``flow/global_route.tcl`` adds
-                                                the 30% ratio margin
+Routing         ``SKIP_ANTENNA_REPAIR``         0, and five iterations
+                                                (``MAX_REPAIR_ANTENNAS_ITER_GRT``),
+                                                with the 30% ratio margin and
+                                                ``-allow_congestion`` added by
+                                                ``flow/global_route.tcl``
+                                                (run 70)
 Routing         antenna repair after routing    none in the first routed pass,
                                                 which leaves antennas to
                                                 sign-off
@@ -262,7 +266,9 @@ found by instance name and are fixed.
 Each row moves inward from its 15 um margin until the macro's top edge lies
 0.8 um above a multiple of 6.9 um (the routing tile), a position that routed
 where others overflowed. The rows of the north and south margins are removed,
-so that the margins carry only routing around the macros. Rows of cells keep
+so that the margins carry only routing around the macros, except 75 um at
+the west corners, where column c0's port 1 pins have no other row within
+400 um. Rows of cells keep
 2.76 um from every macro, and rows that the halo leaves without a well tap are
 removed, which empties the west margin. Soft blockages cover the channels,
 except a strip of 120 um in each channel that begins 20 um from its mouth, so

@@ -112,4 +112,7 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 66     7b7a784*  antenna repair  -0.030  -0.030  0.018   6766      -       -       ``13_ties_and_trunks.rst``
 66     7b7a784   global route    -0.030  -0.030  0.018   6766      -       -       ``13_ties_and_trunks.rst``
 67     7b7a784*  antenna repair  -       -       -       6766      -       -       ``13_ties_and_trunks.rst``
+68     b781b60   global route    -0.030  -0.030  0.018   6766      -       -       ``14_corner_rows.rst``
+69     c1077a8*  antenna repair  0.000   0.000   -0.010  7968      -       -       ``14_corner_rows.rst``
+70     96d7935   antenna repair  0.000   0.000   -0.010  7968      -       -       ``14_corner_rows.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================

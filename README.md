@@ -52,14 +52,17 @@ What the last runs show:
   nets of the `clock_trunk` rule, and the clock tree's spread (2.66 ns)
   keeps hold and port skew open. Run 64's work folder was lost with its
   machine before it reached GDS (record `runs/13_ties_and_trunks.rst`).
-- **Ties and antennas (commit 7b7a784, runs 66 and 67):** each SRAM tie
-  cell now stands beside its pin (41 of 50 within 100 um), and run 66's
-  global route, from synthesis on a new work folder, ends at 6,766 of
-  overflow against run 64's 6,930. Antenna repair after global routing,
-  with the sign-off's margin, still stops in legalization on eleven
-  diodes, in run 67 on a logic net to `u_ext2`'s write enable, so it
-  stays off. The routing rounds also stop on SRAM pins without access
-  after three retries (R48).
+- **Ties and antennas (commits 7b7a784, c1077a8 and 96d7935, runs 66 to
+  70):** each SRAM tie cell stands beside its pin, and row segments at
+  the west corners of the margins give column c0's port-1 pins sites
+  within 100 um (farthest tie 101.5 um, against 422). Antenna repair after
+  global routing now runs in the flow: in run 70 five iterations legalize
+  9,441 diodes and leave 15 nets over the ratio on the global route
+  (record `runs/14_corner_rows.rst`). The placement of run 69, moved by
+  the corner rows, ends global routing at 7,968 of overflow against run
+  68's 6,766 on the old floorplan, so the spine's overflow varies by a
+  sixth between placements that differ by 0.8% of wire. The routing rounds
+  also stop on SRAM pins, which have one access point each (R48).
 
 The table gives each target against the measured result, at the slow corner
 unless stated. Base figures come from run 61's `make signoff-base` unless
@@ -94,12 +97,12 @@ are those of `runs/runs.rst`.
 | Unit-gate enable slack, ss | 0 or more | workers 1 and 3 +4.439, +2.983 ns, output +0.835; workers 0 and 2 -0.724, -1.181; channel buffer -0.611, front end -0.128, crossbar -1.571 ns | `scripts/clock_report.tcl`, run 61 |
 | SRAM address and mask pin slew, ss | 0.75 ns (the flow's) | 2.685 ns, 34 of 220 pins over | `scripts/sram_slew.tcl`, run 61 |
 | Slew and capacitance, ss | kit limits, 1.5 ns | 1,657 and 392 pins over; none at the tree with commit d6e3505 (run 63) | sign-off `electrical`, run 61 |
-| Global route overflow | 0 | 6,617 (met1 2,062, met2 2,110, met3 1,896, met4 549); 6,766 with the tree repaired and the ties moved (met1 2,110, met2 2,228, met3 1,918, met4 510) | runs 56 and 61; run 66, commit 7b7a784 |
+| Global route overflow | 0 | 6,617 (met1 2,062, met2 2,110, met3 1,896, met4 549); 6,766 with the tree repaired and the ties moved (met1 2,110, met2 2,228, met3 1,918, met4 510); 7,968 with the corner rows (met1 2,568, met2 2,509, met3 2,275, met4 616) | runs 56 and 61; runs 66 and 68, commits 7b7a784 and b781b60; run 70, commit 96d7935 |
 | Detailed routing violations | 0 | 6,584 by the router after the rounds' pass 11; the routing check 6,368, 794 shorts and 3 opens (the trunk nets) | run 61 |
 | DRC markers | 0 | 2,028 | sign-off `drc`, run 61 |
 | LVS | clean | 142 shorts, 3 opens (the trunk nets); 1,094 wires on the SRAMs' inner met1 | sign-off `lvs`, run 61 |
 | Parasitics | every net | 3 trunk nets partial | sign-off `parasitics`, run 61 |
-| Antenna | 0 | 1,369 nets over the ratio; no repair in the flow (its legalization stops on eleven diodes of one net) | sign-off `antenna`, run 61; runs 62, 66 and 67 |
+| Antenna | 0 | 1,369 nets over the ratio with no repair; the repair after global routing now leaves 15 nets on the global route (9,441 diodes), not yet routed | sign-off `antenna`, run 61; run 70, commit 96d7935 |
 | Cell area, wire, power | - | 912,355 um2, 5.26 m, 179.07 mW for the bench's workload at tt | sign-off, run 61 |
 | Kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks and the goals pass (`frozen`: ports, pins, outline, clock tree and the grid's met5 and via4 unchanged); routing, antenna, DRC, LVS, slack, clocks and electrical open | `make signoff`, `tdec-eco`, run 56 |
 | Changed instances in the kit-update ECO | 8% | 6,372 (5.807% by `scripts/changed_cells.tcl`: 4,454 added, 1,918 resized; 6.205% by the sign-off goal) | ECO of run 56 |
@@ -161,7 +164,7 @@ and coverage checks with the own tests (`make ci-function`, four threads),
 and the flow through global placement and scan stitching with the early
 sign-off run and the floorplan and scan check (`make ci-layout`, eight
 threads). `.ci/run` installs what is missing and calls it; on a clean
-clone with an empty HOME it took 9 minutes on commit 7d53c92, 11 on commit 20568c6 and 10 on commit 7b7a784, each beside a flow run. `make signoff` rebuilds the
+clone with an empty HOME it took 9 minutes on commit 7d53c92, 11 on commit 20568c6 and 10 on commit 7b7a784, each beside a flow run, and 15 on commit c1077a8 on a slower machine. `make signoff` rebuilds the
 design to GDS, then runs the base's sign-off and own scripts on the final
 database (`make signoff-base`) beside the kit-update ECO's stages (`make
 eco`), and then the ECO's sign-off and figures (`make eco-signoff`). In run
