@@ -193,13 +193,29 @@ option does not reach macro pins. R48 stays open.
 No detailed routing ran in this record. The global route still overflows,
 and detailed routing starts only on a clean one, so R46 (the trunk nets
 in the rounds) and the rounds' stops on SRAM pins stay as record 13 left
-them. No sign-off ran. The routing budget of run 70's global route was
-started at the end of this record and is not part of it.
+them. No sign-off ran.
+
+The routing budget of run 70's final global route, after the repair,
+counts 9,403 of overflow by its own rule, against 6,612 for run 68's:
+
+============  ========  ========
+Region        Run 68    Run 70
+============  ========  ========
+spine         2,444     3,272
+spine c2      1,303     1,716
+macros        3,286     5,200
+whole die     6,612     9,403
+============  ========  ========
+
+Part of the rise is run 69's placement (7,968 against 6,766 by the router
+before the repair). The rest, most of it over the macros, comes from the
+repair's own routing of the diode and jumper nets with overflow allowed,
+which was not separated from the placement's share.
 
 The flow now keeps the corner rows and repairs antennas after global
 routing. Two things follow from run 69 and 70. The placer's result moves
 the overflow by a sixth for a change that leaves the spine alone, so a
 structural attempt must be judged against that spread and not against a
-single run. And the diodes take cell area from the spine, the one lever
-that record 11 left, so the repair is best made after the placement
-structure has settled.
+single run. And the diodes and the repair's routes take cell area and
+tracks from the spine, the one lever that record 11 left, so the repair
+costs routability that a clean global route would have to make up.

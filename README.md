@@ -58,7 +58,8 @@ What the last runs show:
   within 100 um (farthest tie 101.5 um, against 422). Antenna repair after
   global routing now runs in the flow: in run 70 five iterations legalize
   9,441 diodes and leave 15 nets over the ratio on the global route
-  (record `runs/14_corner_rows.rst`). The placement of run 69, moved by
+  (record `runs/14_corner_rows.rst`), but the repair's routes raise the
+  routing budget's overflow count from 6,612 (run 68) to 9,403. The placement of run 69, moved by
   the corner rows, ends global routing at 7,968 of overflow against run
   68's 6,766 on the old floorplan, so the spine's overflow varies by a
   sixth between placements that differ by 0.8% of wire. The routing rounds
