@@ -10,7 +10,7 @@ CONFIG  := signoff/tdec.toml
 .PHONY: all cases model-check own-tests function early check-floorplan loop-margin \
         ci ci-function ci-layout power-activity gated-flops banned-cells utilization \
         idle-power figures signoff signoff-base check-floorplan-final loop-margin-final scan-shift \
-        clock-report sram-slew routing-budget
+        clock-report sram-slew routing-budget antenna-diodes
 
 all: ci
 
@@ -68,6 +68,12 @@ idle-power: power-activity
 routing-budget: grt
 	env BUDGET_ODB=$(FLOW_RESULTS)/5_1_grt.odb openroad -exit -no_splash -threads $(THREADS) \
 	    scripts/routing_budget.tcl | tee $(FLOW_REPORTS)/routing_budget.txt; exit $${PIPESTATUS[0]}
+
+# Antenna diodes by net, on the global route unless named otherwise.
+DIODE_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+antenna-diodes:
+	env DIODE_ODB=$(DIODE_ODB) openroad -exit -no_splash -threads $(THREADS) scripts/antenna_diodes.tcl \
+	    | tee $(FLOW_REPORTS)/antenna_diodes.txt; exit $${PIPESTATUS[0]}
 
 figures: place
 	$(MAKE) -k gated-flops banned-cells utilization idle-power

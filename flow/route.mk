@@ -13,10 +13,14 @@ export GLOBAL_ROUTE_ARGS            = -congestion_iterations 12 -congestion_repo
 export SKIP_INCREMENTAL_REPAIR      = 1
 
 # Antenna repair after global routing, with the margin that the sign-off's
-# rule needs (flow/global_route.tcl adds it). Up to run 67 it stopped in
-# legalization on eleven diodes of one net (DPL-0036): the tie nets of
-# column c0's port 1 pins, whose corner had no row within the legalizer's
-# reach (records 09, 13 and 14). The floorplan now keeps row segments at
-# that corner (CORNER_ROW_LENGTH).
-export SKIP_ANTENNA_REPAIR          = 0
+# rule needs (flow/global_route.tcl adds it), is off. Up to run 67 it
+# stopped in legalization on the tie nets of column c0's port 1 pins,
+# which the corner rows of the floorplan (CORNER_ROW_LENGTH) now reach.
+# Run 70 then made 9,441 diodes on 1,678 nets, 92 of them with 20 to 55
+# diodes, and its routes raised the routing budget's overflow from 7,632
+# (run 76, the same tree without the repair) to 9,403, most of it over the
+# macros (record 15). After detailed routing the ratio is known from the
+# wires, and run 62 needed 2,197 diodes there with a margin of 10
+# (record 12), so the repair belongs after the routing rounds.
+export SKIP_ANTENNA_REPAIR          = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
