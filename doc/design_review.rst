@@ -15,7 +15,8 @@ Findings R35 to R38 came from a second reading of the plan, later than the
 first, and each was run on the design as it then stood. Findings R39 to R43
 came from a reading of release run 49's records against the plan, and R44
 to R47 from the runs of record 12 on release run 56's work folder, and
-R48 from run 64's routing rounds (record 13).
+R48 from run 64's routing rounds (record 13), and R49 to R51 from the runs
+of record 15.
 
 .. list-table::
    :header-rows: 1
@@ -322,8 +323,9 @@ R48 from run 64's routing rounds (record 13).
        after global routing runs in the flow with the ratio margin and
        ``-allow_congestion`` (commit 96d7935)
      - run 70: five iterations legalize all 9,441 diodes and leave 15 nets
-       over the ratio on the global route; the routed result is open
-       (record 14)
+       over the ratio on the global route (record 14); the repair after
+       global routing is off since commit 530032a (R49), and the routed
+       result is open
    * - R46
      - the routing rounds reroute the three trunk nets, which carry the
        ``clock_trunk`` rule of double width and spacing, and leave them in
@@ -355,6 +357,37 @@ R48 from run 64's routing rounds (record 13).
      - open: pin access asked for at least four points a pin still gives
        one on every SRAM pin (run 68's global route)
      - runs 64 and 68 (records 13 and 14)
+   * - R49
+     - the antenna repair after global routing adds eleven diodes a pass
+       beside a gate that still breaks the ratio: run 70 put 9,441 diodes
+       on 1,678 nets, 20 to 55 on each of 92, most of them one-sink nets
+       at the end of a long wire, such as ``addr1[5]`` of ``u_ext2`` on the
+       north margin, whose diodes stand 80 to 115 um away; its diodes and
+       routes raise the routing budget's overflow by 23% on the same tree
+     - serious
+     - the flow skips the repair after global routing (commit 530032a);
+       open: the repair after the routing rounds, on the wires, where run
+       62 needed 2,197 diodes with a margin of 10
+     - runs 70 and 76 (record 15), ``make antenna-diodes``
+   * - R50
+     - the placer's routability mode, given the global router's
+       congestion, asks for 45% more cell area to clear the spine; held
+       to 5% it moves cells from c2 to c0 and takes 14% off the spine's
+       overflow, but the wire grows 2.4% and the macros' overflow takes
+       the difference; the timing-driven repair that follows the mode
+       stops the placer with signal 8
+     - moderate
+     - not adopted; the placer stays without the mode
+     - runs 71, 73 to 75 and 77 (record 15); run 77 ends global routing
+       at 8,827 against 7,968
+   * - R51
+     - every leaf clock buffer is a ``clkbuf_16``; half of them can be a
+       ``clkbuf_4`` or ``clkbuf_8`` within 0.15 ns of slew at ss, 8,452
+       um2 and 53 hold buffers less, but the global route on the same
+       placement then ended at 8,496 against 7,968
+     - minor
+     - not adopted
+     - run 72 (record 15)
 
 Open risk: the turbo permutation, puncture patterns and channel interleaver of
 IEEE 1901 were not found in the material available, so the block uses its own

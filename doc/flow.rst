@@ -135,12 +135,14 @@ Routing         ``GLOBAL_ROUTE_ARGS``           twelve iterations, overflow
                                                 allowed for the first pass
 Routing         ``SKIP_INCREMENTAL_REPAIR``     1, which leaves timing repair to
                                                 the ECO stage
-Routing         ``SKIP_ANTENNA_REPAIR``         0, and five iterations
-                                                (``MAX_REPAIR_ANTENNAS_ITER_GRT``),
-                                                with the 30% ratio margin and
-                                                ``-allow_congestion`` added by
+Routing         ``SKIP_ANTENNA_REPAIR``         1: its diodes and routes add
+                                                23% to the routing budget's
+                                                overflow (runs 70 and 76,
+                                                record 15); if turned on, five
+                                                iterations with the 30% ratio
+                                                margin and ``-allow_congestion``
+                                                added by
                                                 ``flow/global_route.tcl``
-                                                (run 70)
 Routing         antenna repair after routing    none in the first routed pass,
                                                 which leaves antennas to
                                                 sign-off

@@ -115,4 +115,11 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 68     b781b60   global route    -0.030  -0.030  0.018   6766      -       -       ``14_corner_rows.rst``
 69     c1077a8*  antenna repair  0.000   0.000   -0.010  7968      -       -       ``14_corner_rows.rst``
 70     96d7935   antenna repair  0.000   0.000   -0.010  7968      -       -       ``14_corner_rows.rst``
+71     40620d8*  global place    -       -       -       -         -       -       ``15_repair_and_spread.rst``
+72     40620d8*  global route    0.000   0.000   0.017   8496      -       -       ``15_repair_and_spread.rst``
+73     40620d8*  global place    -       -       -       -         -       -       ``15_repair_and_spread.rst``
+74     40620d8*  global place    -       -       -       -         -       -       ``15_repair_and_spread.rst``
+75     40620d8*  global route    -0.060  -0.085  0.008   8483      -       -       ``15_repair_and_spread.rst``
+76     530032a   global route    0.000   0.000   -0.010  7968      -       -       ``15_repair_and_spread.rst``
+77     530032a*  global route    -0.012  -0.015  0.009   8827      -       -       ``15_repair_and_spread.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================

@@ -52,18 +52,27 @@ What the last runs show:
   nets of the `clock_trunk` rule, and the clock tree's spread (2.66 ns)
   keeps hold and port skew open. Run 64's work folder was lost with its
   machine before it reached GDS (record `runs/13_ties_and_trunks.rst`).
-- **Ties and antennas (commits 7b7a784, c1077a8 and 96d7935, runs 66 to
-  70):** each SRAM tie cell stands beside its pin, and row segments at
-  the west corners of the margins give column c0's port-1 pins sites
-  within 100 um (farthest tie 101.5 um, against 422). Antenna repair after
-  global routing now runs in the flow: in run 70 five iterations legalize
-  9,441 diodes and leave 15 nets over the ratio on the global route
-  (record `runs/14_corner_rows.rst`), but the repair's routes raise the
-  routing budget's overflow count from 6,612 (run 68) to 9,403. The placement of run 69, moved by
-  the corner rows, ends global routing at 7,968 of overflow against run
-  68's 6,766 on the old floorplan, so the spine's overflow varies by a
-  sixth between placements that differ by 0.8% of wire. The routing rounds
-  also stop on SRAM pins, which have one access point each (R48).
+- **Ties and antennas (commits 7b7a784, c1077a8, 96d7935 and 530032a,
+  runs 66 to 70 and 76):** each SRAM tie cell stands beside its pin, and
+  row segments at the west corners of the margins give column c0's port-1
+  pins sites within 100 um. The antenna repair after global routing then
+  ended (run 70: 9,441 diodes, 15 nets left), but it put 20 to 55 diodes
+  on 92 nets and its routes added 23% to the routing budget's overflow on
+  the same tree (9,403 against 7,632 in run 76), so the flow no longer runs
+  it there (commit 530032a); the repair after the routing rounds is open
+  (record `runs/15_repair_and_spread.rst`).
+- **The spine's overflow moves but does not fall (runs 72 to 77).**
+  Leaf clock buffers sized to their nets took 8,452 um2 out of the tree
+  and raised overflow from 7,968 to 8,496 on the same placement; not
+  adopted. The placer's routability mode with the global router's
+  congestion reads the spine short of horizontal tracks and asks for 45%
+  more cell area to spread it; held to 5%, it takes 14% off the spine's
+  overflow and adds as much over the macros (run 75), and with the stock
+  tree it ends at 8,827 against 7,968 (run 77). Its
+  timing-driven repair afterwards crashes the placer (signal 8) unless it
+  runs first. Placements that differ by 0.8% of wire spread the overflow
+  by a sixth (record 14). The routing rounds also stop on SRAM pins, which
+  have one access point each (R48).
 
 The table gives each target against the measured result, at the slow corner
 unless stated. Base figures come from run 61's `make signoff-base` unless
@@ -98,12 +107,12 @@ are those of `runs/runs.rst`.
 | Unit-gate enable slack, ss | 0 or more | workers 1 and 3 +4.439, +2.983 ns, output +0.835; workers 0 and 2 -0.724, -1.181; channel buffer -0.611, front end -0.128, crossbar -1.571 ns | `scripts/clock_report.tcl`, run 61 |
 | SRAM address and mask pin slew, ss | 0.75 ns (the flow's) | 2.685 ns, 34 of 220 pins over | `scripts/sram_slew.tcl`, run 61 |
 | Slew and capacitance, ss | kit limits, 1.5 ns | 1,657 and 392 pins over; none at the tree with commit d6e3505 (run 63) | sign-off `electrical`, run 61 |
-| Global route overflow | 0 | 6,617 (met1 2,062, met2 2,110, met3 1,896, met4 549); 6,766 with the tree repaired and the ties moved (met1 2,110, met2 2,228, met3 1,918, met4 510); 7,968 with the corner rows (met1 2,568, met2 2,509, met3 2,275, met4 616) | runs 56 and 61; runs 66 and 68, commits 7b7a784 and b781b60; run 70, commit 96d7935 |
+| Global route overflow | 0 | 6,617 (met1 2,062, met2 2,110, met3 1,896, met4 549); 6,766 with the tree repaired and the ties moved (met1 2,110, met2 2,228, met3 1,918, met4 510); 7,968 with the corner rows (met1 2,568, met2 2,509, met3 2,275, met4 616), routing budget 7,632 without the antenna repair and 9,403 with it | runs 56 and 61; runs 66 and 68, commits 7b7a784 and b781b60; runs 70 and 76, commits 96d7935 and 530032a |
 | Detailed routing violations | 0 | 6,584 by the router after the rounds' pass 11; the routing check 6,368, 794 shorts and 3 opens (the trunk nets) | run 61 |
 | DRC markers | 0 | 2,028 | sign-off `drc`, run 61 |
 | LVS | clean | 142 shorts, 3 opens (the trunk nets); 1,094 wires on the SRAMs' inner met1 | sign-off `lvs`, run 61 |
 | Parasitics | every net | 3 trunk nets partial | sign-off `parasitics`, run 61 |
-| Antenna | 0 | 1,369 nets over the ratio with no repair; the repair after global routing now leaves 15 nets on the global route (9,441 diodes), not yet routed | sign-off `antenna`, run 61; run 70, commit 96d7935 |
+| Antenna | 0 | 1,369 nets over the ratio with no repair; the repair after global routing left 15 nets on the global route (9,441 diodes) and is off since commit 530032a; the repair after routing is open | sign-off `antenna`, run 61; run 70, commit 96d7935 |
 | Cell area, wire, power | - | 912,355 um2, 5.26 m, 179.07 mW for the bench's workload at tt | sign-off, run 61 |
 | Kit-update ECO: sign-off | SIGNOFF PASS | SIGNOFF OPEN, 22 checks and the goals pass (`frozen`: ports, pins, outline, clock tree and the grid's met5 and via4 unchanged); routing, antenna, DRC, LVS, slack, clocks and electrical open | `make signoff`, `tdec-eco`, run 56 |
 | Changed instances in the kit-update ECO | 8% | 6,372 (5.807% by `scripts/changed_cells.tcl`: 4,454 added, 1,918 resized; 6.205% by the sign-off goal) | ECO of run 56 |
@@ -144,7 +153,7 @@ found, so decoding the standard's frames is open too.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS settings by stage, the project's Tcl hooks, the kit-update script and the hand-off views |
 | `eco/` | stages of the kit-update ECO on the frozen database |
-| `scripts/` | floorplan and scan check, routing budget, loop margin, clock report, changed cells, own figures |
+| `scripts/` | floorplan and scan check, routing budget, antenna diodes, loop margin, clock report, changed cells, own figures |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `doc/` | specification, interface, flow, integration notes, test plan and design review |
 | `runs/` | table of runs and their records |
