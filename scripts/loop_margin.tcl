@@ -6,7 +6,8 @@
 # flow has placed the design. LOOP_ODB names another placed database,
 # LOOP_SCALE=0 keeps the nominal wire capacitance, LOOP_STAGE=route estimates
 # wires from a global route instead of the placement, and LOOP_MIN_SLACK sets
-# the slack below which the script fails.
+# the slack below which the script fails. LOOP_STAGE=netlist times a
+# synthesized netlist (1_synth.odb) without wires, to compare mappings.
 
 set odb_path build/flow/results/sky130hd/tdec/base/3_3_place_gp.odb
 if {[info exists ::env(LOOP_ODB)]} {
@@ -74,8 +75,14 @@ if {$stage eq "route"} {
     set_global_routing_layer_adjustment met1-met4 0.3
     global_route -allow_congestion -verbose
     estimate_parasitics -global_routing
-} else {
+} elseif {$stage eq "placement"} {
     estimate_parasitics -placement
+} elseif {$stage eq "netlist"} {
+    # Cells alone, for a synthesized netlist that has no placement: the
+    # figure compares mappings, and no limit applies to it.
+} else {
+    puts "loop_margin: FAIL  unknown LOOP_STAGE $stage"
+    exit 1
 }
 
 set loop_pins [get_pins -quiet -hierarchical {*u_siso/alpha[*]*/D *u_siso/beta[*]*/D}]
@@ -90,6 +97,10 @@ report_worst_slack -max -digits 3
 
 set label [expr {$scaled ? "maximum RC with the kit update" : "maximum RC"}]
 set label "$label, wires from the $stage"
+if {$stage eq "netlist"} {
+    puts [format "loop_margin: netlist  metric loop slack %.3f ns, no wires; no limit applies" $slack]
+    exit 0
+}
 if {$slack < $min_slack} {
     puts [format "loop_margin: FAIL  metric loop slack %.3f ns, %s, below %.3f" $slack $label $min_slack]
     exit 1
