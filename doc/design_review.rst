@@ -15,8 +15,8 @@ Findings R35 to R38 came from a second reading of the plan, later than the
 first, and each was run on the design as it then stood. Findings R39 to R43
 came from a reading of release run 49's records against the plan, and R44
 to R47 from the runs of record 12 on release run 56's work folder, and
-R48 from run 64's routing rounds (record 13), and R49 to R51 from the runs
-of record 15.
+R48 from run 64's routing rounds (record 13), R49 to R51 from the runs
+of record 15, and R52 and R53 from the runs of record 16.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +388,30 @@ of record 15.
      - minor
      - not adopted
      - run 72 (record 15)
+   * - R52
+     - the flow maps for the least delay; mapped for area alone the
+       netlist has 12% less cell area and 20% fewer cells, and the global
+       route a third less overflow (5,324 against 7,968), but the metric
+       loop keeps 2.553 ns without wires against 4.953 ns and -0.493 ns at
+       placement with maximum RC and the kit update, below the 0.5 ns it
+       needs on routed wires; keeping the add-compare-select apart for a
+       delay mapping costs its worker 13,847 um2, more than an area
+       mapping of the rest gives back (7,146 um2)
+     - major
+     - not adopted: the flow's mapping stays, and the spine's cell area
+       is no lever while the loop holds its margin; the band east of the
+       c1|c2 mouth stays with less area too
+     - ``scripts/loop_margin.tcl`` with ``LOOP_STAGE=netlist``, runs 78
+       to 86 (record 16)
+   * - R53
+     - on the netlists mapped for area or with ABC's speed script, the
+       global placer diverges near an overflow of 0.2 and goes back to a
+       snapshot (GPL-0324, GPL-0998), or runs its wire up to 1.2e7 um
+       without noticing (run 79); moving the second timing-driven
+       iteration to 0.35 does not prevent it
+     - minor
+     - none; the flow's netlist converges
+     - runs 78 to 81 (record 16)
 
 Open risk: the turbo permutation, puncture patterns and channel interleaver of
 IEEE 1901 were not found in the material available, so the block uses its own

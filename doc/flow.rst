@@ -66,7 +66,9 @@ Synthesis       ``SYNTH_ARGS``, ``ABC_AREA``,   ``-noabc``, 1 and empty, so that
                 ``ADDER_MAP_FILE``              ABC maps for delay; the default
                                                 lookahead adders took 13% fewer
                                                 cells than Kogge-Stone at the
-                                                same loop depth
+                                                same loop depth; mapped for
+                                                area, the metric loop loses
+                                                2.4 ns (record 16)
 Synthesis       ``CLOCK_GATE_CELL``             ``sky130_fd_sc_hd__sdlclkp_4``, on
                                                 4 or more flops of one enable
 Synthesis       ``DONT_USE_CELLS``              adds ``edfxtp_1``, ``edfxbp_1``,

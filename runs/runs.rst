@@ -122,4 +122,13 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 75     40620d8*  global route    -0.060  -0.085  0.008   8483      -       -       ``15_repair_and_spread.rst``
 76     530032a   global route    0.000   0.000   -0.010  7968      -       -       ``15_repair_and_spread.rst``
 77     530032a*  global route    -0.012  -0.015  0.009   8827      -       -       ``15_repair_and_spread.rst``
+78     24e7d78*  clock tree      -       -       -       -         -       702350  ``16_mapping_for_area.rst``
+79     24e7d78*  global place    -       -       -       -         -       654189  ``16_mapping_for_area.rst``
+80     24e7d78*  detail place    -       -       -       -         -       702350  ``16_mapping_for_area.rst``
+81     24e7d78*  clock tree      -3.891  -202.7  -0.029  -         -       654189  ``16_mapping_for_area.rst``
+82     24e7d78*  global route    -3.891  -202.7  -0.029  5324      -       654189  ``16_mapping_for_area.rst``
+83     24e7d78*  synthesis       -       -       -       -         -       709943  ``16_mapping_for_area.rst``
+84     24e7d78*  synthesis       -       -       -       -         -       728505  ``16_mapping_for_area.rst``
+85     24e7d78*  synthesis       -       -       -       -         -       758137  ``16_mapping_for_area.rst``
+86     24e7d78*  synthesis       -       -       -       -         -       800846  ``16_mapping_for_area.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================

@@ -73,6 +73,14 @@ What the last runs show:
   runs first. Placements that differ by 0.8% of wire spread the overflow
   by a sixth (record 14). The routing rounds also stop on SRAM pins, which
   have one access point each (R48).
+- **Less cell area does not clear c2, and the metric loop forbids it
+  (runs 78 to 86, record 16).** Mapped for area alone, the netlist has
+  12% less cell area and 20% fewer cells, and global routing ends at
+  5,324 against 7,968 (run 82), but the band across c2 east of the c1|c2
+  mouth stays, and the metric loop keeps -0.493 ns at placement with
+  maximum RC and the kit update, against the 0.5 ns it needs. No mapping
+  that keeps the loop's margin saves more than a few points of area, so
+  the flow's mapping stays (R52).
 
 The table gives each target against the measured result, at the slow corner
 unless stated. Base figures come from run 61's `make signoff-base` unless
@@ -107,7 +115,7 @@ are those of `runs/runs.rst`.
 | Unit-gate enable slack, ss | 0 or more | workers 1 and 3 +4.439, +2.983 ns, output +0.835; workers 0 and 2 -0.724, -1.181; channel buffer -0.611, front end -0.128, crossbar -1.571 ns | `scripts/clock_report.tcl`, run 61 |
 | SRAM address and mask pin slew, ss | 0.75 ns (the flow's) | 2.685 ns, 34 of 220 pins over | `scripts/sram_slew.tcl`, run 61 |
 | Slew and capacitance, ss | kit limits, 1.5 ns | 1,657 and 392 pins over; none at the tree with commit d6e3505 (run 63) | sign-off `electrical`, run 61 |
-| Global route overflow | 0 | 6,617 (met1 2,062, met2 2,110, met3 1,896, met4 549); 6,766 with the tree repaired and the ties moved (met1 2,110, met2 2,228, met3 1,918, met4 510); 7,968 with the corner rows (met1 2,568, met2 2,509, met3 2,275, met4 616), routing budget 7,632 without the antenna repair and 9,403 with it | runs 56 and 61; runs 66 and 68, commits 7b7a784 and b781b60; runs 70 and 76, commits 96d7935 and 530032a |
+| Global route overflow | 0 | 6,617 (met1 2,062, met2 2,110, met3 1,896, met4 549); 6,766 with the tree repaired and the ties moved (met1 2,110, met2 2,228, met3 1,918, met4 510); 7,968 with the corner rows (met1 2,568, met2 2,509, met3 2,275, met4 616), routing budget 7,632 without the antenna repair and 9,403 with it; 5,324 with the netlist mapped for area (not adopted, metric loop) | runs 56 and 61; runs 66 and 68, commits 7b7a784 and b781b60; runs 70 and 76, commits 96d7935 and 530032a; run 82 (record 16) |
 | Detailed routing violations | 0 | 6,584 by the router after the rounds' pass 11; the routing check 6,368, 794 shorts and 3 opens (the trunk nets) | run 61 |
 | DRC markers | 0 | 2,028 | sign-off `drc`, run 61 |
 | LVS | clean | 142 shorts, 3 opens (the trunk nets); 1,094 wires on the SRAMs' inner met1 | sign-off `lvs`, run 61 |
