@@ -166,8 +166,33 @@ after the tree is a clock gate's enable in the register file
 (``u_regs``), whose logic the area mapping made slower.
 
 With less cell area and fewer nets, the overflow away from c2 nearly
-goes, and what stays is c2's: the horizontal tracks east of the c1|c2
-mouth are short whatever the spine's density.
+goes, and what stays is c2's. The nets whose global route guides cross a
+vertical line through the spine on met1 or met3, counted once each and
+classed by the units of their pins, name what meets there
+(``scripts/cut_nets.tcl``, new; the routing budget gives 627.6 usable
+tracks on met1 and 684.9 on met3 across such a line, 1,312.5 in all):
+
+=======================  ==============  ==============  ==============  ==============
+Nets crossing            Run 76,         Run 76,         Run 82,         Run 82,
+                         x = 1,050 um    x = 1,650 um    x = 1,050 um    x = 1,650 um
+=======================  ==============  ==============  ==============  ==============
+All                      1,226           1,084           1,384           1,001
+Inside one worker        w3 325, w1 59,  w0 379, w2 238  w2 452, w3 76,  w3 568, w0 48
+                         w0 37                           w0 48, w1 13
+Channel buffer           86              0               147             0
+Clock                    119             105             116             79
+Crossbar                 99              131             97              153
+Output unit              37              49              65              33
+=======================  ==============  ==============  ==============  ==============
+
+A worker's own nets cross a line through its middle some 450 to 570
+times. Where that line meets the channel buffer, its memories' nets, the
+clock and the crossbar, as x = 1,050 um does in c2, the crossings exceed
+the line's tracks; where a worker stands alone, as in c3 of run 82, they
+do not. In run 76, two workers overlap at x = 1,650 um (617 nets of their
+own) and c3 overflows there too. The cause named for the next run is
+where the workers' middles fall against the c1|c2 mouth, not the spine's
+density.
 
 4 Findings and what is open
 ===========================
@@ -184,4 +209,8 @@ mouth are short whatever the spine's density.
   a third off the overflow (7,968 to 5,324, run 82) but leave c2's band
   east of the c1|c2 mouth, on met3, as it was. The cell area is a lever
   on the rest of the spine and not on c2, and it is closed by the loop.
+- The band lies where a worker's middle meets the channel buffer and the
+  nets of the four channel memories: 1,384 nets cross x = 1,050 um
+  against 1,312.5 usable tracks, and 1,001 cross x = 1,650 um, where
+  worker 3 stands alone.
 - No detailed routing and no sign-off ran.

@@ -161,7 +161,7 @@ found, so decoding the standard's frames is open too.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS settings by stage, the project's Tcl hooks, the kit-update script and the hand-off views |
 | `eco/` | stages of the kit-update ECO on the frozen database |
-| `scripts/` | floorplan and scan check, routing budget, antenna diodes, loop margin, clock report, changed cells, own figures |
+| `scripts/` | floorplan and scan check, routing budget, nets across a line of the spine, antenna diodes, loop margin, clock report, changed cells, own figures |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `doc/` | specification, interface, flow, integration notes, test plan and design review |
 | `runs/` | table of runs and their records |
