@@ -185,6 +185,40 @@ Crossbar                 99              131             97              153
 Output unit              37              49              65              33
 =======================  ==============  ==============  ==============  ==============
 
+The same count every 100 um along the spine (``CUT_LINES`` 100 to 2400)
+puts the lines over 1,312.5 at 500 and 1,300 um in run 76, near the c0|c1
+mouth and west of the c2|c3 mouth, and at 1,000 and 1,100 um in run 82,
+east of the c1|c2 mouth, where the congestion maps have their bands:
+
+========  ========  ========
+x (um)    Run 76    Run 82
+========  ========  ========
+100       811       586
+200       780       791
+300       791       746
+400       1,016     1,156
+500       1,346     1,249
+600       1,166     1,050
+700       1,051     974
+800       1,187     1,068
+900       1,092     1,224
+1,000     1,234     1,379
+1,100     1,143     1,370
+1,200     1,167     1,250
+1,300     1,399     1,161
+1,400     1,193     966
+1,500     1,232     1,118
+1,600     1,075     1,145
+1,700     1,140     981
+1,800     1,209     1,047
+1,900     1,303     950
+2,000     1,262     1,047
+2,100     1,140     957
+2,200     1,112     1,038
+2,300     1,066     906
+2,400     819       497
+========  ========  ========
+
 A worker's own nets cross a line through its middle some 450 to 570
 times. Where that line meets the channel buffer, its memories' nets, the
 clock and the crossbar, as x = 1,050 um does in c2, the crossings exceed
@@ -212,5 +246,7 @@ density.
 - The band lies where a worker's middle meets the channel buffer and the
   nets of the four channel memories: 1,384 nets cross x = 1,050 um
   against 1,312.5 usable tracks, and 1,001 cross x = 1,650 um, where
-  worker 3 stands alone.
+  worker 3 stands alone. Between 400 and 2,300 um, 906 to 1,399 nets
+  cross each line in the two runs, so the spine runs at 69% to 107% of its
+  horizontal tracks at the cuts, and the bands lie at the peaks.
 - No detailed routing and no sign-off ran.
