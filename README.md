@@ -182,7 +182,7 @@ and coverage checks with the own tests (`make ci-function`, four threads),
 and the flow through global placement and scan stitching with the early
 sign-off run and the floorplan and scan check (`make ci-layout`, eight
 threads). `.ci/run` installs what is missing and calls it; on a clean
-clone with an empty HOME it took 9 minutes on commit 7d53c92, 11 on commit 20568c6 and 10 on commit 7b7a784, each beside a flow run, and 15 on commit c1077a8 and 16 on commit 87c224b on a slower machine. `make signoff` rebuilds the
+clone with an empty HOME it took 9 minutes on commit 7d53c92, 11 on commit 20568c6 and 10 on commit 7b7a784, each beside a flow run, and 15 on commit c1077a8, 16 on commit 87c224b and 14 on commit 8c68958 on a slower machine. `make signoff` rebuilds the
 design to GDS, then runs the base's sign-off and own scripts on the final
 database (`make signoff-base`) beside the kit-update ECO's stages (`make
 eco`), and then the ECO's sign-off and figures (`make eco-signoff`). In run
