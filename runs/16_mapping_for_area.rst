@@ -219,14 +219,23 @@ x (um)    Run 76    Run 82
 2,400     819       497
 ========  ========  ========
 
-A worker's own nets cross a line through its middle some 450 to 570
+At run 76's peaks two workers overlap: 592 nets of worker 3 and 301 of
+worker 0 cross x = 1,300 um, 612 of worker 2 and 387 of worker 0 cross
+x = 1,900 um, and worker 1's 664 with the register file's 134 cross
+x = 500 um. In run 82 each worker lies in about one column (its cells by
+column: worker 0 in c4, 1 in c0 and c1, 2 in c1 and c2, 3 in c3), and
+only the line at the channel buffer peaks.
+
+A worker's own nets cross a line through its middle some 450 to 660
 times. Where that line meets the channel buffer, its memories' nets, the
 clock and the crossbar, as x = 1,050 um does in c2, the crossings exceed
 the line's tracks; where a worker stands alone, as in c3 of run 82, they
 do not. In run 76, two workers overlap at x = 1,650 um (617 nets of their
-own) and c3 overflows there too. The cause named for the next run is
-where the workers' middles fall against the c1|c2 mouth, not the spine's
-density.
+own) and c3 overflows there too. The cause named for the next run is the
+workers' layout along the spine, not its density: one worker to each
+stretch of the spine, with no two overlapping and no middle at the
+channel buffer. The fences of run 51 held the first and failed on the
+shared units' nets across the workers' rectangles (record 11).
 
 4 Findings and what is open
 ===========================
@@ -243,8 +252,10 @@ density.
   a third off the overflow (7,968 to 5,324, run 82) but leave c2's band
   east of the c1|c2 mouth, on met3, as it was. The cell area is a lever
   on the rest of the spine and not on c2, and it is closed by the loop.
-- The band lies where a worker's middle meets the channel buffer and the
-  nets of the four channel memories: 1,384 nets cross x = 1,050 um
+- In run 76 the peaks lie where two workers overlap along the spine
+  (893 and 999 of their own nets at 1,300 and 1,900 um); in run 82, with
+  one worker to a column, the band lies where a worker's middle meets the
+  channel buffer and the nets of the four channel memories: 1,384 nets cross x = 1,050 um
   against 1,312.5 usable tracks, and 1,001 cross x = 1,650 um, where
   worker 3 stands alone. Between 400 and 2,300 um, 906 to 1,399 nets
   cross each line in the two runs, so the spine runs at 69% to 107% of its
