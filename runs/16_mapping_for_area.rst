@@ -8,10 +8,10 @@ four points of density moved the overflow by a third (record 11), and the
 spine is the only place for logic (records 08 and 15). Every run below
 starts from the RTL and settings of commit 24e7d78 and changes only the
 technology mapping of synthesis and, where named, one placement option.
-Runs 78 to 82 place and stop at or before global routing; runs 83 to 86
-are synthesis only. Yosys runs on one thread; the flow stages ran at six
-threads (runs 78 to 80), three (run 81) and eight (run 82). Their rows in
-``runs/runs.rst`` give the synthesized standard-cell area.
+Runs 78 to 82 and 87 place and stop at or before global routing; runs 83
+to 86 are synthesis only. Yosys runs on one thread; the flow stages ran at six
+threads (runs 78 to 80), three (run 81) and eight (runs 82 and 87).
+Their rows in ``runs/runs.rst`` give the synthesized standard-cell area.
 
 The trial mappings are in ``flow/trials/synth_mapping.tcl`` (not in the
 flow), which reproduced the netlists of runs 79, 83, 85 and 86 to the
@@ -237,7 +237,35 @@ stretch of the spine, with no two overlapping and no middle at the
 channel buffer. The fences of run 51 held the first and failed on the
 shared units' nets across the workers' rectangles (record 11).
 
-4 Findings and what is open
+4 Run 87: the flow's netlist stopped at an overflow of 0.2
+==========================================================
+
+In runs 78, 80 and 81 the placer went back to a snapshot near an
+overflow of 0.2, and in run 82 each worker lay in about one column. Run
+87 asks whether that comes from the early stop: the flow's netlist of
+commit 24e7d78, placed from run 70's floorplan at eight threads with
+``GLOBAL_PLACEMENT_ARGS`` set to ``-timing_driven_net_reweight_overflow
+{64 35} -overflow 0.2``. The placer ended at iteration 438 (overflow
+0.199, 3.419e6 um) without diverging. The workers' cells by
+column after legalization (um2):
+
+======  ================================  ================================
+Worker  Run 70, c0 / c1 / c2 / c3 / c4    Run 87, c0 / c1 / c2 / c3 / c4
+======  ================================  ================================
+w0      0 / 0 / 36,131 / 53,957 / 61,459  0 / 0 / 32,929 / 53,739 / 65,190
+w1      80,193 / 68,000 / 6,867 / 0 / 0   76,070 / 68,605 / 10,334 / 0 / 0
+w2      0 / 0 / 4,071 / 58,559 / 87,754   0 / 0 / 3,073 / 63,138 / 84,599
+w3      0 / 37,541 / 89,074 / 26,205 /    0 / 41,177 / 89,646 / 22,165 /
+        342                               342
+======  ================================  ================================
+
+The layout is the same: workers 0 and 2 still share c3 and c4, and the
+wire after legalization is 3.8% longer (3,879,206 against 3,738,327 um,
+WNS at placement -3.642 ns against -1.107 ns). The early stop does not
+separate the workers, so the run was stopped after detailed placement.
+The placer sets the workers' layout before an overflow of 0.2.
+
+5 Findings and what is open
 ===========================
 
 - The mapping is not a lever on the spine's area while the metric loop
@@ -260,4 +288,6 @@ shared units' nets across the workers' rectangles (record 11).
   worker 3 stands alone. Between 400 and 2,300 um, 906 to 1,399 nets
   cross each line in the two runs, so the spine runs at 69% to 107% of its
   horizontal tracks at the cuts, and the bands lie at the peaks.
+- Stopping the placer at an overflow of 0.2 leaves the flow's workers
+  where they were (run 87); their layout is set earlier.
 - No detailed routing and no sign-off ran.

@@ -131,4 +131,5 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 84     24e7d78*  synthesis       -       -       -       -         -       728505  ``16_mapping_for_area.rst``
 85     24e7d78*  synthesis       -       -       -       -         -       758137  ``16_mapping_for_area.rst``
 86     24e7d78*  synthesis       -       -       -       -         -       800846  ``16_mapping_for_area.rst``
+87     24e7d78*  detail place    -       -       -       -         -       743422  ``16_mapping_for_area.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
