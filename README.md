@@ -80,7 +80,12 @@ What the last runs show:
   mouth stays, and the metric loop keeps -0.493 ns at placement with
   maximum RC and the kit update, against the 0.5 ns it needs. No mapping
   that keeps the loop's margin saves more than a few points of area, so
-  the flow's mapping stays (R52).
+  the flow's mapping stays (R52). Counted by `scripts/cut_nets.tcl`, 906
+  to 1,399 nets cross each line of the spine's middle against 1,312.5
+  horizontal tracks, and the bands lie where two workers overlap along
+  the spine (run 76) or a worker's middle meets the channel buffer (run
+  82): the workers' layout along the spine is the next cause to change.
+  Stopping the placer early does not move them (run 87).
 
 The table gives each target against the measured result, at the slow corner
 unless stated. Base figures come from run 61's `make signoff-base` unless
