@@ -73,8 +73,10 @@ Each FEC block leaves as 130 data words in order, word w holding bytes 4 w to
 Bits     Field            Meaning
 =======  ===============  ====================================================
 4:0      half_iterations  half-iterations performed, 1 to 30
-5        early_stop       hard decisions agreed in the last half-iteration
-6        phy_last         last FEC block of its PHY block
+5        early_stop       hard decisions agreed in the last half-iteration,
+                          0 with early stop disabled
+6        phy_last         FEC block count - 1 of its PHY block, so a PHY
+                          block cut short by a block mark has none
 7        robo             the block was sent in a ROBO mode
 15:8     sequence         blocks decoded since core reset, mod 256, from 1
 25:16    halfiter_max     cycles of the longest half-iteration of the block
@@ -110,7 +112,11 @@ The register map lists every address.
 Address        Name    Access  Reset        Function
 =============  ======  ======  ===========  ====================================
 0x000          ID      R       0x7DEC0100   block identification, in pclk domain
-0x004          STATUS  R       -            bit 0: core in reset, in pclk domain
+0x004          STATUS  R       -            bit 0: core in reset, through a
+                                            synchronizer in the pclk domain, up
+                                            to three pclk cycles late after
+                                            ``rst_n`` falls and five after it
+                                            rises
 0x010          CTRL    R/W     0x00000000   bit 0: enable carrier input
 0x014          FRAME   R/W     0x00000104   bits 1:0 map (0 to 2), bits 3:2 rate
                                             (0: 1/2, 1: 16/21, 2: 16/18),
@@ -135,7 +141,8 @@ Address        Name    Access  Reset        Function
 0x800 to EC8   TMAP    R/W     -            tone-map row (addr - 0x800) / 4
 =============  ======  ======  ===========  ====================================
 
-Counters wrap. A FEC block counts as abandoned when a block mark arrives while
+Counters wrap. BLOCKS and LAST change when a block's decoding ends, before
+its words leave. A FEC block counts as abandoned when a block mark arrives while
 it holds at least one LLR, also when the new PHY block is refused. SYMS counts
 every accepted carrier with sym_last, in refused PHY blocks and in padding too,
 but not a carrier dropped for its index. The reset value of FRAME gives map 0, rate 16/21, ROBO off and
@@ -186,7 +193,10 @@ stays low.
 The demapper and APB tone-map accesses share port 0 of ``u_tone``. The
 demapper goes first. An APB access waits, with ``apb_pready`` low, for a cycle
 in which no carrier needs the port, which at the latest is the cycle after
-``car_valid`` falls or ``car_ready`` falls.
+``car_valid`` falls or ``car_ready`` falls. Padding carriers read the tone map
+too. A tone-map access ends within 32 ``pclk`` cycles of its setup phase plus
+one ``clk`` cycle for each carrier that takes the port meanwhile, also when it
+is refused because its map comes into use (section 5.3).
 
 5.2 Same row of an extrinsic bank
 ---------------------------------
@@ -201,12 +211,13 @@ simulation.
 -------------------
 
 A frame is open from its block mark until its last FEC block is filled, or
-until the next block mark. A write to a row of the map that the open frame
-uses is refused. Writes to the other maps are accepted during traffic and take
-effect for the next frame that selects them. A write that the register file accepts
-just as a block mark opens a frame on the same map is held, with
-``apb_pready`` low, until that frame closes, so an APB access can wait for a
-whole frame.
+until the next block mark. A refused PHY block opens no frame. A write to a
+row of the map that the open frame uses is refused. Writes to the other maps
+are accepted during traffic and take effect for the next frame that selects
+them. A write that the register file accepts just as a block mark opens a
+frame on the same map lands before the frame opens, or else ends with PSLVERR
+as soon as the frame opens and changes nothing, so a frame never sees a row
+change.
 
 6 Resets
 ========
@@ -220,8 +231,10 @@ the output stream is cut without ``dec_last``, and the receiver drops it. The
 core registers return to their reset values, and blocks being filled or
 decoded are lost. The tone map keeps its contents. A tone-map write that ends
 with PSLVERR because the core entered reset may have landed. An access that
-meets a reset shorter than the access itself is sent to the core again after
-the reset and can then end normally. An access that starts in the first cycle
+meets a reset shorter than the access itself, beginning before ``apb_pready``
+rises, is sent to the core again after the reset and can then end normally. A
+reset that begins once ``apb_pready`` has risen lets the access end normally
+and clears its write like any later reset. An access that starts in the first cycle
 after the core reset ends is served normally.
 
 6.2 APB reset alone

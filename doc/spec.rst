@@ -169,14 +169,25 @@ The bits of a carrier are sent I axis first, each axis from its bit 0.
 An axis with m bits b0 to b(m-1) is sent at the level
 y = c0 (2^10 - c1 (2^9 - c2 (... (2^(12-m) - c(m-1) 2^(11-m))))), where
 ck = +1 when bk = 1 and -1 otherwise. For m = 1 the level is c0 2^10. The
-received 12-bit value y and the carrier's 8-bit gain g give::
+levels are the odd multiples of d = 2^(11-m). The demapper gives each bit its
+max-log LLR from the received 12-bit value y and the carrier's 8-bit gain g::
 
-    T0 = y g
-    Tk = 2^(11-k) g - |T(k-1)|          k = 1 to m-1
-    Lk = clamp(floor((Tk + 4096) / 8192), -3, +3)
+    u0 = |y|                        s0 = sign(y)
+    uk = |2^(11-k) - u(k-1)|        sk = sign(2^(11-k) - u(k-1))    k = 1 to m-1
+    jk = min(floor(uk / 2d), 2^(m-k-1) - 1)
+    Mk = sk (jk + 1) (uk - jk d) g
+    Lk = clamp(floor((Mk + 4096) / 8192), -3, +3)
 
-Lk is the LLR of bk, positive for 1. The demapper computes T0 with one
-multiplier an axis and the rest by subtraction, so every Tk is exact.
+Lk is the LLR of bk, positive for 1. Mk equals g (D0 - D1) / 4d, where Db is
+the squared distance from y to the nearest level with bk = b, and it is an
+integer. Folded k times, the axis makes bk the sign bit of an (m - k)-bit
+axis, and jk is the index of the nearest of its levels on the side of y.
+Within 2d of the boundary of bk, and for the last bit of an axis, jk is 0 and
+Mk is the linear metric sk uk g.
+
+The demapper computes sk uk g with one multiplier an axis and the rest by
+subtraction, as T0 = y g and Tk = 2^(11-k) g - |T(k-1)|, and the level
+offset jk d g one stage ahead of it, so every Mk is exact.
 
 5 Memories
 ==========

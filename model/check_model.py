@@ -98,6 +98,26 @@ title("mapper and demapper")
 
 check("16-QAM axis (1, 0) at gain 16", list(m.demap_axis(1536, 16, 2)) == [3, -1])
 check("4096-QAM outer level", m.map_axis([1, 0, 0, 0, 0, 0]) == 2016)
+check("64-QAM outer level at gain 6", m.demap_axis(1792, 6, 3)[0] == 3)
+check("16-QAM outer level at gain 10", m.demap_axis(1536, 10, 2)[0] == 3)
+
+# every bit of every loading against the nearest levels by brute force
+exact = True
+y = np.arange(-2048, 2048)
+for bits_per_axis in range(1, 7):
+    patterns = [[(p >> k) & 1 for k in range(bits_per_axis)] for p in range(1 << bits_per_axis)]
+    levels = np.array([m.map_axis(p) for p in patterns])
+    labels = np.array(patterns)
+    distance = (y[:, None] - levels[None, :]) ** 2
+    for gain in (1, 6, 10, 37, 255):
+        metrics = m.axis_metrics(y, gain, bits_per_axis)
+        for k in range(bits_per_axis):
+            near0 = distance[:, labels[:, k] == 0].min(axis=1)
+            near1 = distance[:, labels[:, k] == 1].min(axis=1)
+            scaled = (near0 - near1) * gain
+            exact &= bool(np.all(scaled % (1 << (13 - bits_per_axis)) == 0))
+            exact &= bool(np.array_equal(scaled >> (13 - bits_per_axis), metrics[:, k]))
+check("max-log metrics, 1 to 6 bits an axis", exact)
 
 signs = True
 for code in range(1, 9):

@@ -294,17 +294,30 @@ def map_axis(bits):
     return level
 
 
-def demap_axis(y, gain, m):
-    """LLRs of an axis, vectorised over y and gain; shape (..., m)."""
+def axis_metrics(y, gain, m):
+    """Max-log LLRs of an axis before quantization; shape (..., m).
+
+    Bit k sees the axis folded k times, where it is the sign bit of an
+    (m - k)-bit axis, and gains (j + 1) over the linear metric beyond level j.
+    """
     y = np.asarray(y, dtype=np.int64)
     g = np.asarray(gain, dtype=np.int64)
     out = np.zeros(np.broadcast(y, g).shape + (m,), dtype=np.int64)
-    t = y * g
+    half = 1 << (11 - m) if m else 0
+    v = y
+    u = np.abs(y)
     for k in range(m):
         if k:
-            t = (1 << (11 - k)) * g - np.abs(t)
-        out[..., k] = np.clip((t + 4096) // 8192, -LLR_MAX, LLR_MAX)
+            v = (1 << (11 - k)) - u
+            u = np.abs(v)
+        j = np.minimum(u // (2 * half), (1 << (m - k - 1)) - 1)
+        out[..., k] = np.sign(v) * (j + 1) * (u - j * half) * g
     return out
+
+
+def demap_axis(y, gain, m):
+    """LLRs of an axis, vectorised over y and gain; shape (..., m)."""
+    return np.clip((axis_metrics(y, gain, m) + 4096) // 8192, -LLR_MAX, LLR_MAX)
 
 
 def demap_carrier(i, q, gain, code, robo=ROBO_OFF):

@@ -102,6 +102,7 @@ module tdec #(
   logic [8:0]  tm_row;
   logic [31:0] tm_wdata;
   logic        tm_ack;
+  logic        tm_refused;
   logic [31:0] tm_rdata;
 
   logic        frame_open;
@@ -147,6 +148,7 @@ module tdec #(
     .tm_row          (tm_row),
     .tm_wdata        (tm_wdata),
     .tm_ack          (tm_ack),
+    .tm_refused      (tm_refused),
     .tm_rdata        (tm_rdata),
     .frame_open      (frame_open),
     .frame_map       (frame_map),
@@ -230,6 +232,7 @@ module tdec #(
     .tm_row        (tm_row),
     .tm_wdata      (tm_wdata),
     .tm_ack        (tm_ack),
+    .tm_refused    (tm_refused),
     .tm_rdata      (tm_rdata),
     .frame_open    (frame_open),
     .frame_map     (frame_map),

@@ -141,6 +141,12 @@ module tdec_demap (
   logic [19:0] tq_q   [2:7];
   logic [17:0] li_q   [3:7];
   logic [17:0] lq_q   [3:7];
+  logic [11:0] fold_i_q   [1:5];
+  logic [11:0] fold_q_q   [1:5];
+  logic [19:0] offset_i_q [2:6];
+  logic [19:0] offset_q_q [2:6];
+  logic [5:0]  weight_i_q [2:6];
+  logic [5:0]  weight_q_q [2:6];
 
   logic [17:0] li_last;
   logic [17:0] lq_last;
@@ -177,6 +183,54 @@ module tdec_demap (
       next_metric = 20'(scaled + wide);
     else
       next_metric = 20'(scaled - wide);
+  endfunction
+
+  // |y| folded at the boundary of bit s - 2, without the gain
+  function automatic logic [11:0] fold(input logic [11:0] u,
+                                       input int          s);
+    logic signed [12:0] diff;
+    diff = $signed(13'd1 <<< (12 - s)) - $signed({1'b0, u});
+    fold = diff[12] ? 12'(-diff) : 12'(diff);
+  endfunction
+
+  // nearest level j of bit k's folded axis, levels 2 d apart
+  function automatic logic [4:0] level_index(input logic [11:0] u,
+                                             input logic [2:0]  m,
+                                             input int          k);
+    logic [11:0] index;
+    logic [4:0]  top;
+    index = u >> (4'd12 - {1'b0, m});
+    top   = m > 3'(k) ? 5'((6'd1 << (m - 3'(k) - 3'd1)) - 6'd1) : 5'd0;
+    level_index = index > {7'd0, top} ? top : index[4:0];
+  endfunction
+
+  // j g d
+  function automatic logic [19:0] level_offset(input logic [4:0] j,
+                                               input logic [7:0] gain,
+                                               input logic [2:0] m);
+    logic [12:0] product;
+    product      = j * gain;
+    level_offset = 20'(product) << (4'd11 - {1'b0, m});
+  endfunction
+
+  // (j + 1)(|Tk| - j g d), quantized as below
+  function automatic logic [2:0] max_log(input logic [19:0] t,
+                                         input logic [19:0] offset,
+                                         input logic [5:0]  weight);
+    logic [19:0] size;
+    logic [19:0] over;
+    logic [14:0] clipped;
+    logic [20:0] value;
+    logic [1:0]  level;
+    size    = t[19] ? 20'(-t) : t;
+    over    = size - offset;
+    clipped = over >= 20'd24576 ? 15'd24576 : over[14:0];
+    value   = weight * clipped;
+    if (t[19])
+      level = 2'(value > 21'd4096) + 2'(value > 21'd12288) + 2'(value > 21'd20480);
+    else
+      level = 2'(value >= 21'd4096) + 2'(value >= 21'd12288) + 2'(value >= 21'd20480);
+    max_log = t[19] ? 3'(-{1'b0, level}) : {1'b0, level};
   endfunction
 
   // clamp(floor((T + 4096) / 8192), -3, +3)
@@ -425,6 +479,8 @@ module tdec_demap (
       hi_i_q     <= 16'(mag_i_q * gain_q[0][7:4]);
       lo_q_q     <= 16'(mag_q_q * gain_q[0][3:0]);
       hi_q_q     <= 16'(mag_q_q * gain_q[0][7:4]);
+      fold_i_q[1] <= mag_i_q;
+      fold_q_q[1] <= mag_q_q;
       neg_i_q[1] <= neg_i_q[0];
       neg_q_q[1] <= neg_q_q[0];
       gain_q[1]  <= gain_q[0];
@@ -447,6 +503,33 @@ module tdec_demap (
       mi_q[2]   <= mi_q[1];
       mq_q[2]   <= mq_q[1];
       mark_q[2] <= mark_q[1];
+    end
+  end
+
+  // level offsets run one stage ahead of the metric they correct
+  for (genvar s = 2; s <= 6; s++) begin : g_level
+    logic [4:0] index_i;
+    logic [4:0] index_q;
+
+    assign index_i = level_index(fold_i_q[s-1], mi_q[s-1], s - 2);
+    assign index_q = level_index(fold_q_q[s-1], mq_q[s-1], s - 2);
+
+    if (s <= 5) begin : g_fold
+      always_ff @(posedge clk) begin
+        if (adv) begin
+          fold_i_q[s] <= fold(fold_i_q[s-1], s);
+          fold_q_q[s] <= fold(fold_q_q[s-1], s);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (adv) begin
+        offset_i_q[s] <= level_offset(index_i, gain_q[s-1], mi_q[s-1]);
+        offset_q_q[s] <= level_offset(index_q, gain_q[s-1], mq_q[s-1]);
+        weight_i_q[s] <= 6'(index_i) + 6'd1;
+        weight_q_q[s] <= 6'(index_q) + 6'd1;
+      end
     end
   end
 
@@ -481,13 +564,14 @@ module tdec_demap (
 
         li_q[s]               <= li_prev;
         lq_q[s]               <= lq_prev;
-        li_q[s][3*(s-3) +: 3] <= quantize(ti_q[s-1]);
-        lq_q[s][3*(s-3) +: 3] <= quantize(tq_q[s-1]);
+        li_q[s][3*(s-3) +: 3] <= max_log(ti_q[s-1], offset_i_q[s-1], weight_i_q[s-1]);
+        lq_q[s][3*(s-3) +: 3] <= max_log(tq_q[s-1], offset_q_q[s-1], weight_q_q[s-1]);
       end
     end
   end
 
-  // L5, then I bits ahead of Q bits
+  // L5 is the last bit of a 4096-QAM axis, where j is always 0, then I bits
+  // ahead of Q bits
   always_comb begin
     li_last        = li_q[7];
     lq_last        = lq_q[7];

@@ -47,6 +47,7 @@ module tdec_regs (
   output logic [8:0]  tm_row,
   output logic [31:0] tm_wdata,
   input  logic        tm_ack,
+  input  logic        tm_refused,
   input  logic [31:0] tm_rdata,
 
   input  logic        frame_open,
@@ -113,6 +114,7 @@ module tdec_regs (
   logic        request_rst_n;
   logic        ack_seen;
   logic        core_up;
+  logic        core_running;
   logic [9:0]  hold_word;
   logic        hold_write;
   logic [31:0] hold_wdata;
@@ -132,7 +134,7 @@ module tdec_regs (
   assign apb_word    = apb_paddr[11:2];
   assign access_open = apb_psel && !apb_pready;
   assign local_hit   = apb_word == WORD_ID || apb_word == WORD_STATUS;
-  assign local_data  = apb_word == WORD_ID ? ID_VALUE : {31'b0, !core_up};
+  assign local_data  = apb_word == WORD_ID ? ID_VALUE : {31'b0, !core_running};
 
   assign launch      = access_open && !local_hit && !request && !ack_seen && core_up;
   assign answer_core = request && ack_seen;
@@ -156,6 +158,16 @@ module tdec_regs (
     .rst_n (apb_rst_n),
     .d     (core_rst_pclk_n),
     .q     (core_up)
+  );
+
+  // STATUS reports the core reset through flops that no reset clears, so an
+  // APB reset alone never shows as a core reset. They settle while rst_n is
+  // held low with pclk running.
+  tdec_sync u_core_running_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (core_rst_pclk_n),
+    .q     (core_running)
   );
 
   // ---------------------------------------------------------------------------
@@ -467,9 +479,11 @@ module tdec_regs (
 
   logic finish;
   logic tmap_start;
+  logic tmap_end;
 
   assign tmap_start = exec && tmap_hit && !access_error;
-  assign finish     = (exec && !tmap_start) || (serve_state == SERVE_TMAP && tm_ack);
+  assign tmap_end   = serve_state == SERVE_TMAP && (tm_ack || tm_refused);
+  assign finish     = (exec && !tmap_start) || tmap_end;
 
   // A request that falls before its answer was withdrawn by an APB reset.
   // It is completed, but not acknowledged, so a later request can never be
@@ -529,8 +543,8 @@ module tdec_regs (
       if (exec && !tmap_start) begin
         response_error <= access_error;
         response_data  <= cmd_write ? 32'b0 : read_data;
-      end else if (serve_state == SERVE_TMAP && tm_ack) begin
-        response_error <= 1'b0;
+      end else if (tmap_end) begin
+        response_error <= tm_refused;
         response_data  <= cmd_write ? 32'b0 : tm_rdata;
       end
     end
@@ -549,7 +563,7 @@ module tdec_regs (
       tm_pending <= 1'b0;
     end else if (tmap_start) begin
       tm_pending <= 1'b1;
-    end else if (tm_ack) begin
+    end else if (tm_ack || tm_refused) begin
       tm_pending <= 1'b0;
     end
   end

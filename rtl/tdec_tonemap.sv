@@ -20,6 +20,7 @@ module tdec_tonemap (
   input  logic [8:0]  tm_row,
   input  logic [31:0] tm_wdata,
   output logic        tm_ack,
+  output logic        tm_refused,
   output logic [31:0] tm_rdata,
 
   // frame in use, from the demapper
@@ -70,10 +71,11 @@ module tdec_tonemap (
   end
 
   // The register file checks the map at request time. A frame that opens on
-  // the same map before the grant holds the write back until it closes, so
-  // a frame never sees a row change.
-  assign in_use = tm_we & frame_open & (tm_map == frame_map);
-  assign grant  = tm_req & ~pending_q & ~lk_req & ~in_use;
+  // the same map before the grant refuses the write at once, so a frame never
+  // sees a row change and the access never waits for a frame.
+  assign in_use     = tm_we & frame_open & (tm_map == frame_map);
+  assign grant      = tm_req & ~pending_q & ~lk_req & ~in_use;
+  assign tm_refused = tm_req & ~pending_q & in_use;
 
   // SRAM controls, synchronous reset only
   always_ff @(posedge clk) begin
