@@ -698,8 +698,9 @@ buffers, measured at the slow corner, in this order: the free registers of
 each gated net against its gated registers, each SRAM clock pin against the
 registers that capture its read data, each trunk tap against the latest
 unit, and ``pclk`` against the mean of ``clk``, so that the APB handshake
-meets hold in both modes. The front end's tap is left 0.3 ns early, since
-its gate's enable comes from the carrier stream. ``flow/clock_slew.tcl``
+meets hold in both modes. The front end's tap is padded to 0.3 ns after the
+latest tap, since its gate's enable comes from the carrier stream, so the
+carrier port registers are clocked about 0.3 ns late. ``flow/clock_slew.tcl``
 then clones each leaf buffer whose sinks see more than 180 ps at the slow
 corner and splits the sinks by side.
 

@@ -251,7 +251,9 @@ clk              3.125      10          ``scan_out``
 =====  ========  =========  ==========  ================================================
 
 The carrier stream faces the adjacent equalizer and the output stream the MAC
-buffer across the die, which set their budgets. Scan ports get 25% of the
+buffer across the die, which set their budgets. The carrier port registers
+are clocked about 0.3 ns after the mean, because the front end's clock tap is
+delayed for its gate's enable, which the carrier stream drives. Scan ports get 25% of the
 period in both modes. The constraints drive every input with
 ``sky130_fd_sc_hd__buf_2`` and load every output with 20 fF. No path runs from
 an input port to an output port, and the APB outputs come from registers.
@@ -283,6 +285,9 @@ Clock  func (ns)  shift (ns)  Uncertainty (ns)      Mean arrival (ns),
 clk    12.5       40          0.375, 0.05           5.258, 2.868, 1.862
 pclk   20         40          0.6, 0.05             5.836, 3.175, 2.063
 =====  =========  ==========  ====================  =======================
+
+The carrier port registers (``car_*``) are clocked about 0.3 ns after the
+mean arrival of ``clk``.
 
 In functional mode ``clk`` and ``pclk`` are asynchronous. Every crossing is a
 four-phase handshake on held data, bounded by ``set_max_delay 12.5
