@@ -52,8 +52,10 @@ FINISH_INPUTS    = $(FLOW_COMMON) flow/route.mk flow/detail_route.mk flow/finish
 
 # A stage runs again only when the content of its inputs, the tools or the
 # database of the stage before it has changed. Each stamp holds the hash that
-# the stage was built from.
-flow_hash = { cat $(1); openroad -version; yosys -V; echo $(FLOW_HOME) $(PDK_ROOT); } | sha256sum | cut -c1-64
+# the stage was built from. The testbench's part of the design file is not
+# an input of the flow.
+flow_hash = { cat $(filter-out $(DESIGN_JSON),$(1)); jq -S 'del(.bench)' $(DESIGN_JSON); \
+              openroad -version; yosys -V; echo $(FLOW_HOME) $(PDK_ROOT); } | sha256sum | cut -c1-64
 
 # $(1) stage, $(2) inputs, $(3) database of the stage before, $(4) database,
 # $(5) ORFS targets
