@@ -7,7 +7,8 @@
 # LOOP_SCALE=0 keeps the nominal wire capacitance, LOOP_STAGE=route estimates
 # wires from a global route instead of the placement, and LOOP_MIN_SLACK sets
 # the slack below which the script fails. LOOP_STAGE=netlist times a
-# synthesized netlist (1_synth.odb) without wires, to compare mappings.
+# synthesized netlist (1_synth.odb) without wires, to compare mappings. The
+# clocks are propagated on a database that holds a clock tree.
 
 set odb_path build/flow/results/sky130hd/tdec/base/3_3_place_gp.odb
 if {[info exists ::env(LOOP_ODB)]} {
@@ -63,7 +64,7 @@ foreach {layer capacitance resistance update} $layer_rc {
         -capacitance [expr {$capacitance * $max_rc * $update}] \
         -resistance [expr {$resistance * $max_rc}]
 }
-set_wire_rc -signal -layer met2
+set_wire_rc -signal -layer met1
 set_wire_rc -clock -layer met3
 
 # ------------------------------------------------------------------------------
@@ -85,6 +86,14 @@ if {$stage eq "route"} {
     exit 1
 }
 
+# clock tree
+set tree_cells [get_cells -quiet {clkbuf_leaf_* clkbuf_*_clk*}]
+set clocks ideal
+if {[llength $tree_cells] > 0} {
+    set_propagated_clock [all_clocks]
+    set clocks propagated
+}
+
 set loop_pins [get_pins -quiet -hierarchical {*u_siso/alpha[*]*/D *u_siso/beta[*]*/D}]
 if {[llength $loop_pins] == 0} {
     puts "loop_margin: FAIL  no metric register found"
@@ -96,7 +105,7 @@ set slack [get_property $loop_path slack]
 report_worst_slack -max -digits 3
 
 set label [expr {$scaled ? "maximum RC with the kit update" : "maximum RC"}]
-set label "$label, wires from the $stage"
+set label "$label, signal wires on met1 from the $stage, $clocks clocks"
 if {$stage eq "netlist"} {
     puts [format "loop_margin: netlist  metric loop slack %.3f ns, no wires; no limit applies" $slack]
     exit 0
