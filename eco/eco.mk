@@ -107,6 +107,7 @@ eco-figures:
 	$(MAKE) -k gated-flops banned-cells utilization idle-power \
 	    FIGURE_ODB=$(abspath $(ECO_ODB)) BANNED_MAX=0 \
 	    POWER_SPEF=$(abspath $(wildcard $(ECO_SIGNOFF)/parasitics/tt_025C_1v80.spef)) || rc=1; \
+	$(MAKE) -k loop-margin-final FINAL_ODB=$(abspath $(ECO_ODB)) || rc=1; \
 	exit $$rc
 
 eco-signoff: eco
