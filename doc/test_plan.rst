@@ -80,7 +80,9 @@ table gives every run and own test, with what it shows.
        leaves, accesses in core reset and in the first cycle after it. FRAME
        map 2, DECODE cap 6 and another permutation written before a ``rst_n``
        pulse read back as reset values, and the next frame decodes with the
-       reset values. Both resets with ``scan_mode`` high.
+       reset values. Both resets with ``scan_mode`` high, then a tone-map
+       write against a block mark on its map, which must be refused or land
+       before the frame opens.
    * - ``+test=apb_reset +seed=9``
      - ``presetn`` alone while block 0 decodes at cap 6 with map 2 and P0 = 19,
        and block 1 of the same PHY block fills. Block 0 keeps its settings,
@@ -91,6 +93,30 @@ table gives every run and own test, with what it shows.
    * - ``+test=random +case=lowsnr +seed=2``
      - Blocks that do not converge, so that every extrinsic value reaches the
        output, with random input gaps and random ``dec_ready``.
+   * - ``+test=tone_cut +seed=7``
+     - With FRAME 0x201, a write of tone-map row 146 (map 1) meets the block
+       mark of a map 1 frame 3 to 10 ``clk`` cycles after its setup phase,
+       followed by 1 to 20 carriers and then none, at 24 points. Every
+       tone-map access must end within the bound of the tone-map port given in
+       "Ports, registers and reset behaviour of tdec", section 5.1, and the
+       row must hold the new value after a normal end and the old one after
+       PSLVERR. A write to map 1 is then refused, a block mark on the masked
+       map 0 ends the frame, and ABORTS counts the frames cut. A write still
+       open 400 ``pclk`` cycles after the bound fails the run and is released
+       by a core reset.
+   * - ``+test=status_reset +seed=8``
+     - ``presetn`` pulses of 10 to 70 ns at six release phases, each followed
+       at once by a STATUS read that must return 0 without PSLVERR, and a
+       DECODE read that must return its reset value. Then ``rst_n`` pulses at
+       five phases, with STATUS taken at the third or fourth ``pclk`` edge
+       after ``rst_n`` falls, which must read 1, and at the fifth to seventh
+       edge after it rises, which must read 0.
+   * - ``+test=maxlog``
+     - 16- to 4096-QAM carriers at gains 4 to 40, with their levels scaled by
+       0.95 to 1.25 so that about a third of them lie at or beyond an outer
+       level, decoded at a cap of one iteration. The case is refused unless
+       every block decodes differently when the level weights (j + 1) of the
+       max-log metric are left out.
    * - ``make model-check``
      - The model against its own rules: trellis and permutation, encoder and
        fill order, demapper, front end, noiseless decoding, and a bit error

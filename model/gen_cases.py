@@ -63,6 +63,48 @@ def random_starts(case, k):
     finally:
         m.siso = original
 
+
+def unweighted_words(case):
+    """Output words of every block when each bit takes its fold metric v g
+    alone, without the level weight (j + 1) of the max-log metric."""
+    def unweighted(y, gain, bits):
+        y = np.asarray(y, dtype=np.int64)
+        g = np.asarray(gain, dtype=np.int64)
+        out = np.zeros(np.broadcast(y, g).shape + (bits,), dtype=np.int64)
+        v = y
+        for k in range(bits):
+            if k:
+                v = (1 << (11 - k)) - np.abs(v)
+            out[..., k] = v * g
+        return out
+
+    original = m.axis_metrics
+    m.axis_metrics = unweighted
+    try:
+        blocks, _ = m.fill_frames(case.line.words, m.tonemap_rows(case.maps), case.frames)
+    finally:
+        m.axis_metrics = original
+    words = []
+    for block, decode, (p0, q) in zip(blocks, case.decodes, case.perms):
+        words.append(m.decode_block(block["chan"], p0, q, case.window, decode & 15,
+                                    (decode >> 4) & 1)["words"])
+    return words
+
+
+def outer_share(case):
+    """Share of carriers with an axis at or beyond its outer level."""
+    frame = -1
+    outer = 0
+    for word in case.line.words:
+        f = m.carrier_fields(word)
+        frame += f["block_mark"]
+        code = int(case.maps[m.frame_fields(case.frames[frame])["map"]][f["index"]])
+        hit = False
+        for y, bits in zip((f["i"], f["q"]), m.carrier_bits(code, m.ROBO_OFF)):
+            hit |= bits > 0 and abs(y) >= (1 << 11) - (1 << (11 - bits))
+        outer += hit
+    return outer / len(case.line.words)
+
 # ------------------------------------------------------------------------------
 # Transmitter
 # ------------------------------------------------------------------------------
@@ -73,11 +115,15 @@ class Line:
 
     # rho is the noise deviation over the half spacing of the carrier's own
     # constellation, so every code sees about the same error rate, as after
-    # bit loading. It swings by ripple_db across the band.
-    def __init__(self, seed, rho, ripple_db=2.0):
+    # bit loading. It swings by ripple_db across the band. With gains given,
+    # each carrier draws its gain from that range, and with stretch its levels
+    # are scaled by a factor drawn from that range before the noise.
+    def __init__(self, seed, rho, ripple_db=2.0, gains=None, stretch=None):
         self.rng = np.random.default_rng(seed)
         self.words = []
         self.symbols = 0
+        self.gains = gains
+        self.stretch = stretch
         phase = self.rng.uniform(0, 2 * np.pi)
         swing = ripple_db * np.sin(2 * np.pi * np.arange(USED) / 233 + phase)
         self.rho = rho * 10 ** (swing / 20)
@@ -109,10 +155,15 @@ class Line:
                 chunk = stream[position:position + width].tolist()
                 position += width
                 edges.add(position)
-                i, q = m.carrier_levels(chunk, code, robo)
+                levels = np.array(m.carrier_levels(chunk, code, robo), dtype=float)
                 sd = self.rho[index] * (1 << (11 - max(1, mi)))
-                y = m.awgn([i, q], sd, self.rng)
-                gain = m.carrier_gain(sd, code, robo)
+                if self.stretch:
+                    levels *= self.rng.uniform(*self.stretch)
+                y = m.awgn(levels, sd, self.rng)
+                if self.gains:
+                    gain = int(self.rng.integers(self.gains[0], self.gains[1] + 1))
+                else:
+                    gain = m.carrier_gain(sd, code, robo)
                 self.words.append(m.carrier_word(int(y[0]), int(y[1]), gain, index,
                                                  int(index == 0), int(index == USED - 1),
                                                  int(symbol == 0 and index == 0)))
@@ -453,9 +504,33 @@ def case_staging():
     return case
 
 
+def case_maxlog():
+    case = Case("maxlog", 114)
+    case.maps[0] = random_codes(case.rng, 4, 8)
+    case.maps[2] = random_codes(case.rng, 4, 8)
+    case.line = Line(1114, rho=0.35, gains=(4, 40), stretch=(0.95, 1.25))
+    decode = m.decode_value(1, False)
+    case.send(0, m.RATE_1_2, m.ROBO_OFF, 2, [case.info(), case.info()], decode)
+    case.send(2, m.RATE_16_21, m.ROBO_OFF, 1, [case.info()], decode)
+    case.decode_file = True
+
+    # One iteration keeps the words close to the LLRs, so every block must
+    # change when the level weights are left out.
+    def verify(results):
+        share = outer_share(case)
+        require(share >= 0.3, "maxlog: %.2f of carriers at or beyond the outer levels" % share)
+        require(all(r["half_iterations"] == 2 and not r["early_stop"] for r in results),
+                "maxlog: blocks must stop at a cap of 1")
+        plain = unweighted_words(case)
+        require(all(w != r["words"] for w, r in zip(plain, results)),
+                "maxlog: a block decodes alike without the level weights")
+    case.verify = verify
+    return case
+
+
 CASES = (case_workload, case_mods, case_rates, case_robo, case_perm3, case_frames,
          case_early, case_early_cap, case_lowsnr, case_handover, case_defaults, case_apb_reset,
-         case_staging)
+         case_staging, case_maxlog)
 
 # ------------------------------------------------------------------------------
 # Model run and files

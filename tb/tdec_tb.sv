@@ -28,6 +28,10 @@ module tdec_tb;
   localparam int TONE_LEAD     = 40;
   localparam int TONE_RUN      = 200;
   localparam int TONE_SLACK    = 40;
+  localparam int PORT_CYCLES   = 32;
+  localparam int CUT_POINTS    = 24;
+  localparam int CUT_WAIT      = 400;
+  localparam real PCLK_PERIOD  = 20.0;
 
   localparam logic [11:0] ADDR_ID     = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -43,6 +47,7 @@ module tdec_tb;
   localparam logic [11:0] ADDR_ABORTS = 12'h04C;
   localparam logic [11:0] ADDR_SYMS   = 12'h050;
   localparam logic [11:0] ADDR_TMAP   = 12'h800;
+  localparam logic [11:0] ADDR_TLAST  = 12'hEC8;
 
   localparam logic [31:0] ID_VALUE    = 32'h7DEC_0100;
   localparam logic [31:0] FRAME_MASK  = 32'h0000_0F3F;
@@ -407,7 +412,12 @@ module tdec_tb;
   logic [31:0] apb_result       = '0;
   bit          apb_error        = 1'b0;
   bit          apb_aborted      = 1'b0;
+  realtime     apb_setup_time   = 0.0;
   realtime     apb_end_time     = 0.0;
+
+  // Acceptance times of carriers, kept while tone-map accesses are timed
+  bit          port_timing      = 1'b0;
+  realtime     take_times [$];
 
   task automatic apb_lock();
     while (apb_busy) @(negedge pclk);
@@ -440,13 +450,33 @@ module tdec_tb;
     apb_unlock();
   endtask
 
+  // Carriers accepted from the setup phase to the end of the access
+  function automatic int carriers_during_access();
+    int count;
+    count = 0;
+    foreach (take_times[i])
+      if (take_times[i] >= apb_setup_time && take_times[i] <= apb_end_time) count++;
+    return count;
+  endfunction
+
   function automatic void judge_access();
     string access;
+    int    carriers;
+    real   limit;
     access = request_write ? $sformatf("%s: write of 0x%08h to 0x%03h", request_what, request_data, request_address)
                            : $sformatf("%s: read of 0x%03h", request_what, request_address);
     if (apb_aborted) begin
       if (request_check != CHECK_NONE) fail({access, " was cut by presetn"});
       return;
+    end
+
+    // tone-map port bound
+    if (port_timing && request_address >= ADDR_TMAP && request_address <= ADDR_TLAST) begin
+      carriers = carriers_during_access();
+      limit    = PORT_CYCLES * PCLK_PERIOD + carriers * period_ns;
+      if (apb_end_time - apb_setup_time > limit + 0.01)
+        fail($sformatf("%s ended %0.1f ns after its setup phase, %0d carriers meanwhile, bound %0.1f ns",
+                       access, apb_end_time - apb_setup_time, carriers, limit));
     end
     case (request_check)
       CHECK_OK:
@@ -478,6 +508,9 @@ module tdec_tb;
         apb_pwrite  = request_write;
         apb_paddr   = request_address;
         apb_pwdata  = request_write ? request_data : random_word();
+
+        // sampled at the next rising edge
+        apb_setup_time = $realtime + PCLK_PERIOD / 2.0;
 
         // access
         @(negedge pclk);
@@ -671,6 +704,7 @@ module tdec_tb;
       send_index++;
       car_done      = 1'b1;
       last_progress = $realtime;
+      if (port_timing) take_times.push_back($realtime);
     end
     car_take = 1'b0;
   end
@@ -934,9 +968,9 @@ module tdec_tb;
 
   // A tone-map write to the map of PHY block p, started while the carriers
   // before its block mark still need the tone-map port every cycle. It is
-  // refused, or lands before the frame opens, or waits until the frame closes.
-  // A write that landed just before the mark may end up to TONE_SLACK cycles
-  // after it, because its answer still has to cross into pclk.
+  // refused, or lands before the frame opens. A write that landed just before
+  // the mark may end up to TONE_SLACK cycles after it, because its answer
+  // still has to cross into pclk.
   task automatic hold_test(int p);
     int          row;
     logic [31:0] variant;
@@ -989,8 +1023,8 @@ module tdec_tb;
                p, end_time - mark_time, close_time - mark_time);
     else
       $display("tone write against block mark %0d refused", p);
-    if (ended_ok && end_time > mark_time + TONE_SLACK * period_ns && end_time < close_time)
-      fail($sformatf("tone write to map %0d ended while its frame was open", map));
+    if (ended_ok && end_time > mark_time + TONE_SLACK * period_ns)
+      fail($sformatf("tone write to map %0d ended normally %0.0f ns after its block mark", map, end_time - mark_time));
     value = ended_ok ? variant : tone_rows[row];
     apb_check(1'b0, tone_address(row), '0, CHECK_VALUE, value, "tone row after a write against a block mark");
     if (ended_ok) traffic_write(tone_address(row), tone_rows[row], "tone row restore");
@@ -1753,6 +1787,198 @@ module tdec_tb;
   endtask
 
   // ============================================================================
+  // Tone-map write against a block mark
+  // ============================================================================
+
+  // Carrier n of a short PHY block, the block mark on carrier 0
+  function automatic logic [45:0] cut_carrier(int n);
+    return {n == 0, 1'b0, n == 0, 11'(n), 8'(random_range(4, 255)), 12'(random_word()), 12'(random_word())};
+  endfunction
+
+  // A write to row 146 (map 1) while the block mark of a map 1 frame arrives
+  // 3 to 10 clk cycles after its setup phase, followed by 1 to 20 carriers and
+  // then none. It lands before the frame opens or is refused, within the
+  // tone-map port bound. A block mark on map 0 then ends the frame, and map 0
+  // is masked so that its frame holds no LLR.
+  task automatic tone_cut_test();
+    int          row;
+    int          probe;
+    int          delay;
+    int          burst;
+    int          aborts;
+    int          refused;
+    int          landed;
+    logic [31:0] value;
+    logic [31:0] variant;
+    realtime     setup_time;
+    realtime     end_time;
+    realtime     limit_time;
+    bit          finished;
+    bit          ended_ok;
+    string       outcome;
+    row   = MAP_ROWS + 1;
+    probe = MAP_ROWS + 2;
+
+    // map 0 masked, map 1 with codes 1 to 8
+    for (int r = 0; r < 2 * MAP_ROWS; r++) begin
+      tone_rows[r] = '0;
+      if (r >= MAP_ROWS)
+        for (int n = 0; n < 8; n++) tone_rows[r][4*n +: 4] = 4'(random_range(1, 8));
+    end
+    maps_used   = 3;
+    port_timing = 1'b1;
+    program_tone_map();
+    add_write(ADDR_FRAME, 32'h0000_0201, "FRAME map 1, rate 1/2, two blocks");
+    run_script();
+    enable_input();
+    aborts  = 0;
+    refused = 0;
+    landed  = 0;
+
+    for (int point = 0; point < CUT_POINTS; point++) begin
+      delay   = 3 + point % 8;
+      burst   = 1 + random_range(1, 20);
+      value   = tone_rows[row];
+      variant = tone_variant(value);
+      for (int n = 0; n < burst; n++) carrier_words[1 + send_limit + n] = 64'(cut_carrier(n));
+      #(0.5 * random_range(0, 39));
+
+      // write, and the block mark while it crosses
+      apb_lock();
+      finished = 1'b0;
+      fork
+        begin
+          apb_request(1'b1, tone_address(row), variant, CHECK_NONE, '0, "tone write against a block mark");
+          ended_ok = !apb_error && !apb_aborted;
+          end_time = apb_end_time;
+          finished = 1'b1;
+        end
+      join_none
+      @(posedge apb_psel);
+      @(posedge pclk);
+      setup_time = $realtime;
+      repeat (delay) @(posedge clk);
+      send_limit += burst;
+      limit_time  = setup_time + PORT_CYCLES * PCLK_PERIOD + burst * period_ns;
+      while (!finished && $realtime < limit_time + CUT_WAIT * PCLK_PERIOD) @(negedge pclk);
+
+      // An access still open is released by a core reset, which also ends the
+      // frame, so the remaining points still run.
+      if (!finished) begin
+        fail($sformatf("tone write with a block mark %0d clk cycles after its setup phase: %s %0.0f ns, bound %0.0f ns",
+                       delay, "no PREADY after", $realtime - setup_time, limit_time - setup_time));
+        port_timing = 1'b0;
+        @(negedge clk);
+        #2.0;
+        rst_n      = 1'b0;
+        input_open = 1'b0;
+        repeat (4) @(negedge clk);
+        #2.0;
+        rst_n = 1'b1;
+        while (!finished) @(negedge pclk);
+        apb_unlock();
+        car_valid  = 1'b0;
+        car_take   = 1'b0;
+        car_done   = 1'b0;
+        send_limit = send_index;
+        wait_core_ready();
+        add_write(ADDR_FRAME, 32'h0000_0201, "FRAME map 1 after a core reset");
+        run_script();
+        enable_input();
+        read_value(tone_address(row), tone_rows[row], "tone row after a core reset");
+        port_timing = 1'b1;
+        aborts      = 0;
+        continue;
+      end
+      apb_unlock();
+      send_until(send_limit);
+      outcome = ended_ok ? "ended normally" : "refused";
+      $display("block mark %0d clk cycles after the setup phase, %0d carriers: tone write %s %0.1f ns after its setup phase",
+               delay, burst, outcome, end_time - setup_time);
+      if (ended_ok) landed++;
+      else refused++;
+
+      // frame open on map 1, row as the outcome says
+      add_refused(tone_address(probe), tone_variant(tone_rows[probe]), "write to map 1 while its frame is open");
+      add_read(tone_address(row), ended_ok ? variant : value, {"tone row after a write that ", outcome});
+      run_script();
+      if (ended_ok) tone_rows[row] = variant;
+
+      // next block mark on map 0
+      add_write(ADDR_FRAME, 32'h0000_0200, "FRAME map 0");
+      run_script();
+      send_word(cut_carrier(0));
+      aborts++;
+      add_write(ADDR_FRAME, 32'h0000_0201, "FRAME map 1");
+      run_script();
+    end
+
+    add_read(ADDR_ABORTS, 32'(aborts), "ABORTS after frames ended by a block mark");
+    run_script();
+    port_timing = 1'b0;
+    $display("tone writes against a block mark: %0d refused, %0d ended normally", refused, landed);
+  endtask
+
+  // ============================================================================
+  // STATUS across resets
+  // ============================================================================
+
+  // STATUS must read 0 in the first cycle after a presetn pulse of any length,
+  // because rst_n stays high. Against rst_n itself it may lag by up to two
+  // pclk edges after the fall and four after the rise.
+  task automatic status_reset_test();
+    real lengths  [8] = '{10.0, 17.0, 24.0, 31.0, 40.0, 49.0, 58.0, 70.0};
+    real releases [6] = '{0.6, 3.5, 6.5, 9.5, 13.0, 18.5};
+    real phases   [5] = '{0.5, 4.5, 9.5, 12.5, 19.0};
+    int  fall_edges;
+    int  rise_edges;
+
+    // presetn pulses, released at a time given after a rising edge of pclk
+    foreach (releases[r]) begin
+      foreach (lengths[l]) begin
+        add_write(ADDR_DECODE, 32'h0000_0003, "DECODE before presetn");
+        run_script();
+        apb_lock();
+        @(posedge pclk);
+        #(4.0 * PCLK_PERIOD + releases[r] - lengths[l]);
+        presetn = 1'b0;
+        #(lengths[l]);
+        presetn = 1'b1;
+        apb_request(1'b0, ADDR_STATUS, '0, CHECK_VALUE, 32'h0,
+                    $sformatf("STATUS after presetn low for %0.1f ns, released %0.1f ns after a rising edge",
+                              lengths[l], releases[r]));
+        apb_unlock();
+        add_read(ADDR_DECODE, 32'h0000_0014, "DECODE after presetn");
+        run_script();
+      end
+    end
+
+    // rst_n pulses, STATUS setup phase at a counted rising edge of pclk
+    foreach (phases[i]) begin
+      fall_edges = 3 + i % 2;
+      rise_edges = 5 + i % 3;
+      apb_lock();
+      @(posedge pclk);
+      #(phases[i]);
+      rst_n      = 1'b0;
+      input_open = 1'b0;
+      repeat (fall_edges - 1) @(posedge pclk);
+      apb_request(1'b0, ADDR_STATUS, '0, CHECK_VALUE, 32'h1,
+                  $sformatf("STATUS taken at pclk edge %0d after rst_n fell %0.1f ns after a rising edge",
+                            fall_edges, phases[i]));
+      @(posedge pclk);
+      #(phases[(i + 2) % 5]);
+      rst_n = 1'b1;
+      repeat (rise_edges - 1) @(posedge pclk);
+      apb_request(1'b0, ADDR_STATUS, '0, CHECK_VALUE, 32'h0,
+                  $sformatf("STATUS taken at pclk edge %0d after rst_n rose %0.1f ns after a rising edge",
+                            rise_edges, phases[(i + 2) % 5]));
+      apb_unlock();
+      wait_core_ready();
+    end
+  endtask
+
+  // ============================================================================
   // Runs
   // ============================================================================
 
@@ -1774,56 +2000,8 @@ module tdec_tb;
     $display("FIGURE steady_to_ns %0.0f", block_end_time[expected_total - 1]);
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
-    if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    random_state = 32'(seed) * 32'h9E37_79B9 ^ 32'h2545_F491;
-    if (random_state == 0) random_state = 32'h2545_F491;
-    with_decode = test_name == "early_cap";
-    if ($value$plusargs("stall=%d", stall_cycles)) stall_armed = stall_cycles > 0;
-    $display("test %s, case %s, seed %0d, clk %0.3f ns", test_name, case_name, seed, period_ns);
-
-    // run settings
-    case (test_name)
-      "workload", "rates", "robo", "early", "early_cap", "perm3": ;
-      "mods", "random": begin
-        ready_mode = 1;
-        send_gaps  = 1'b1;
-      end
-      "frames": begin
-        frames_run   = 1'b1;
-        held_monitor = 1'b1;
-      end
-      "backpressure": begin
-        ready_mode   = 2;
-        held_monitor = 1'b1;
-      end
-      "core_reset": ready_mode = 1;
-      "apb_reset": begin
-        ready_mode   = 1;
-        frame_writes = 1'b0;
-      end
-      default: begin
-        fail({"unknown test ", test_name});
-        $finish;
-      end
-    endcase
-
-    // both resets
-    #1.0;
-    rst_n   = 1'b0;
-    presetn = 1'b0;
-    repeat (4) @(negedge clk);
-    checks_on = 1'b1;
-    repeat (16) @(negedge clk);
-    #2.0;
-    rst_n = 1'b1;
-    @(negedge pclk);
-    #4.0;
-    presetn = 1'b1;
-    wait_core_ready();
-
+  // Case traffic with the checks of the run
+  task automatic case_run();
     // configuration
     load_case(case_name, with_decode);
     if (test_name == "perm3") begin
@@ -1873,11 +2051,71 @@ module tdec_tb;
       repeat (2000) @(negedge clk);
       $display("FIGURE idle_to_ns %0.0f", $realtime);
     end
+  endtask
+
+  task automatic end_run();
     if (rx_block != expected_total) fail($sformatf("%0d of %0d blocks received", rx_block, expected_total));
-    $display("FIGURE halfiter_cycles %0d", halfiter_peak);
+    if (expected_total > 0) $display("FIGURE halfiter_cycles %0d", halfiter_peak);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL with %0d errors", error_count);
     $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name)) case_name = test_name;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random_state = 32'(seed) * 32'h9E37_79B9 ^ 32'h2545_F491;
+    if (random_state == 0) random_state = 32'h2545_F491;
+    with_decode = test_name == "early_cap" || test_name == "maxlog";
+    if ($value$plusargs("stall=%d", stall_cycles)) stall_armed = stall_cycles > 0;
+    $display("test %s, case %s, seed %0d, clk %0.3f ns", test_name, case_name, seed, period_ns);
+
+    // run settings
+    case (test_name)
+      "workload", "rates", "robo", "early", "early_cap", "perm3", "maxlog", "tone_cut", "status_reset": ;
+      "mods", "random": begin
+        ready_mode = 1;
+        send_gaps  = 1'b1;
+      end
+      "frames": begin
+        frames_run   = 1'b1;
+        held_monitor = 1'b1;
+      end
+      "backpressure": begin
+        ready_mode   = 2;
+        held_monitor = 1'b1;
+      end
+      "core_reset": ready_mode = 1;
+      "apb_reset": begin
+        ready_mode   = 1;
+        frame_writes = 1'b0;
+      end
+      default: begin
+        fail({"unknown test ", test_name});
+        $finish;
+      end
+    endcase
+
+    // both resets
+    #1.0;
+    rst_n   = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(negedge clk);
+    checks_on = 1'b1;
+    repeat (16) @(negedge clk);
+    #2.0;
+    rst_n = 1'b1;
+    @(negedge pclk);
+    #4.0;
+    presetn = 1'b1;
+    wait_core_ready();
+
+    // run
+    if (test_name == "tone_cut") tone_cut_test();
+    else if (test_name == "status_reset") status_reset_test();
+    else case_run();
+    end_run();
   end
 
 endmodule
