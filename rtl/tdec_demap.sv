@@ -141,12 +141,8 @@ module tdec_demap (
   logic [19:0] tq_q   [2:7];
   logic [17:0] li_q   [3:7];
   logic [17:0] lq_q   [3:7];
-  logic [11:0] fold_i_q   [1:5];
-  logic [11:0] fold_q_q   [1:5];
-  logic [19:0] offset_i_q [2:6];
-  logic [19:0] offset_q_q [2:6];
-  logic [5:0]  weight_i_q [2:6];
-  logic [5:0]  weight_q_q [2:6];
+  logic [14:0] levels_i_q [0:5];
+  logic [14:0] levels_q_q [0:5];
 
   logic [17:0] li_last;
   logic [17:0] lq_last;
@@ -185,32 +181,26 @@ module tdec_demap (
       next_metric = 20'(scaled - wide);
   endfunction
 
-  // |y| folded at the boundary of bit s - 2, without the gain
-  function automatic logic [11:0] fold(input logic [11:0] u,
-                                       input int          s);
-    logic signed [12:0] diff;
-    diff = $signed(13'd1 <<< (12 - s)) - $signed({1'b0, u});
-    fold = diff[12] ? 12'(-diff) : 12'(diff);
-  endfunction
-
-  // nearest level j of bit k's folded axis, levels 2 d apart
-  function automatic logic [4:0] level_index(input logic [11:0] u,
-                                             input logic [2:0]  m,
-                                             input int          k);
-    logic [11:0] index;
-    logic [4:0]  top;
-    index = u >> (4'd12 - {1'b0, m});
-    top   = m > 3'(k) ? 5'((6'd1 << (m - 3'(k) - 3'd1)) - 6'd1) : 5'd0;
-    level_index = index > {7'd0, top} ? top : index[4:0];
-  endfunction
-
-  // j g d
-  function automatic logic [19:0] level_offset(input logic [4:0] j,
-                                               input logic [7:0] gain,
-                                               input logic [2:0] m);
-    logic [12:0] product;
-    product      = j * gain;
-    level_offset = 20'(product) << (4'd11 - {1'b0, m});
+  // Level fields F0 to F4 of bits 0 to 4, packed from bit 0. Fk holds
+  // bits 10-k to 6 of |y| folded k times, taken in one's complement, which
+  // is one below the fold at most. Its top m-k-1 bits are the index j of the
+  // nearest level on the side of y, exact except on a level boundary, where
+  // both indices give the same metric.
+  function automatic logic [14:0] level_fields(input logic [11:0] y);
+    logic [10:0] folded;
+    logic [14:0] fields;
+    folded = y[11] ? ~y[10:0] : y[10:0];
+    fields = '0;
+    fields[4:0]   = folded[10:6];
+    folded[9:0]   = folded[10] ? folded[9:0] : ~folded[9:0];
+    fields[8:5]   = folded[9:6];
+    folded[8:0]   = folded[9] ? folded[8:0] : ~folded[8:0];
+    fields[11:9]  = folded[8:6];
+    folded[7:0]   = folded[8] ? folded[7:0] : ~folded[7:0];
+    fields[13:12] = folded[7:6];
+    folded[6:0]   = folded[7] ? folded[6:0] : ~folded[6:0];
+    fields[14]    = folded[6];
+    level_fields  = fields;
   endfunction
 
   // (j + 1)(|Tk| - j g d), quantized as below
@@ -463,6 +453,8 @@ module tdec_demap (
     if (adv) begin
       mag_i_q    <= head_i[11] ? 12'(-head_i) : head_i;
       mag_q_q    <= head_q[11] ? 12'(-head_q) : head_q;
+      levels_i_q[0] <= level_fields(head_i);
+      levels_q_q[0] <= level_fields(head_q);
       neg_i_q[0] <= head_i[11];
       neg_q_q[0] <= head_q[11];
       gain_q[0]  <= fe_gain[fifo_rd_q];
@@ -479,8 +471,8 @@ module tdec_demap (
       hi_i_q     <= 16'(mag_i_q * gain_q[0][7:4]);
       lo_q_q     <= 16'(mag_q_q * gain_q[0][3:0]);
       hi_q_q     <= 16'(mag_q_q * gain_q[0][7:4]);
-      fold_i_q[1] <= mag_i_q;
-      fold_q_q[1] <= mag_q_q;
+      levels_i_q[1] <= levels_i_q[0];
+      levels_q_q[1] <= levels_q_q[0];
       neg_i_q[1] <= neg_i_q[0];
       neg_q_q[1] <= neg_q_q[0];
       gain_q[1]  <= gain_q[0];
@@ -506,29 +498,42 @@ module tdec_demap (
     end
   end
 
-  // level offsets run one stage ahead of the metric they correct
+  // Bit k's offset j d g and weight j + 1 run one stage ahead of its metric.
+  // With d = 2^(11-m), j d = (Fk with its low 6-m bits cleared) << 5.
   for (genvar s = 2; s <= 6; s++) begin : g_level
-    logic [4:0] index_i;
-    logic [4:0] index_q;
+    localparam int K          = s - 2;
+    localparam int FIELD_BITS = 5 - K;
+    localparam int FIELD_LOW  = 15 - (6 - K) * (5 - K) / 2;
 
-    assign index_i = level_index(fold_i_q[s-1], mi_q[s-1], s - 2);
-    assign index_q = level_index(fold_q_q[s-1], mq_q[s-1], s - 2);
+    logic [FIELD_BITS-1:0]  field_i;
+    logic [FIELD_BITS-1:0]  field_q;
+    logic [FIELD_BITS-1:0]  upper_i;
+    logic [FIELD_BITS-1:0]  upper_q;
+    logic [FIELD_BITS+7:0]  offset_i;
+    logic [FIELD_BITS+7:0]  offset_q;
+    logic [FIELD_BITS:0]    weight_i;
+    logic [FIELD_BITS:0]    weight_q;
 
-    if (s <= 5) begin : g_fold
+    assign field_i = levels_i_q[s-1][FIELD_LOW +: FIELD_BITS];
+    assign field_q = levels_q_q[s-1][FIELD_LOW +: FIELD_BITS];
+    assign upper_i = field_i & ~FIELD_BITS'((6'd1 << (3'd6 - mi_q[s-1])) - 6'd1);
+    assign upper_q = field_q & ~FIELD_BITS'((6'd1 << (3'd6 - mq_q[s-1])) - 6'd1);
+
+    if (s <= 5) begin : g_carry
       always_ff @(posedge clk) begin
         if (adv) begin
-          fold_i_q[s] <= fold(fold_i_q[s-1], s);
-          fold_q_q[s] <= fold(fold_q_q[s-1], s);
+          levels_i_q[s] <= levels_i_q[s-1];
+          levels_q_q[s] <= levels_q_q[s-1];
         end
       end
     end
 
     always_ff @(posedge clk) begin
       if (adv) begin
-        offset_i_q[s] <= level_offset(index_i, gain_q[s-1], mi_q[s-1]);
-        offset_q_q[s] <= level_offset(index_q, gain_q[s-1], mq_q[s-1]);
-        weight_i_q[s] <= 6'(index_i) + 6'd1;
-        weight_q_q[s] <= 6'(index_q) + 6'd1;
+        offset_i <= gain_q[s-1] * upper_i;
+        offset_q <= gain_q[s-1] * upper_q;
+        weight_i <= (FIELD_BITS + 1)'(field_i >> (3'd6 - mi_q[s-1])) + 1'b1;
+        weight_q <= (FIELD_BITS + 1)'(field_q >> (3'd6 - mq_q[s-1])) + 1'b1;
       end
     end
   end
@@ -564,8 +569,10 @@ module tdec_demap (
 
         li_q[s]               <= li_prev;
         lq_q[s]               <= lq_prev;
-        li_q[s][3*(s-3) +: 3] <= max_log(ti_q[s-1], offset_i_q[s-1], weight_i_q[s-1]);
-        lq_q[s][3*(s-3) +: 3] <= max_log(tq_q[s-1], offset_q_q[s-1], weight_q_q[s-1]);
+        li_q[s][3*(s-3) +: 3] <= max_log(ti_q[s-1], 20'({g_level[s-1].offset_i, 5'd0}),
+                                         6'(g_level[s-1].weight_i));
+        lq_q[s][3*(s-3) +: 3] <= max_log(tq_q[s-1], 20'({g_level[s-1].offset_q, 5'd0}),
+                                         6'(g_level[s-1].weight_q));
       end
     end
   end
