@@ -16,7 +16,9 @@ first, and each was run on the design as it then stood. Findings R39 to R43
 came from a reading of release run 49's records against the plan, and R44
 to R47 from the runs of record 12 on release run 56's work folder, and
 R48 from run 64's routing rounds (record 13), R49 to R51 from the runs
-of record 15, and R52 and R53 from the runs of record 16.
+of record 15, R52 and R53 from the runs of record 16, and R54 to R57 from a
+reading of the RTL and the own scripts against the interface and the
+requirements after run 87.
 
 .. list-table::
    :header-rows: 1
@@ -412,6 +414,48 @@ of record 15, and R52 and R53 from the runs of record 16.
      - minor
      - none; the flow's netlist converges
      - runs 78 to 81 (record 16)
+   * - R54
+     - a tone-map write that the register file accepts just as a block mark
+       opens a frame on the same map waits for that frame to close, which
+       happens only when its last FEC block fills or at the next block
+       mark; a reception that ends early after the mark holds
+       ``apb_pready`` low without bound, and APB3 has no time-out
+     - major
+     - the tone-map port refuses the write in the cycle the frame opens,
+       and the access ends with PSLVERR and changes nothing; every
+       tone-map access ends within 32 ``pclk`` cycles plus one ``clk``
+       cycle per carrier on the port
+     - ``+test=tone_cut +seed=7``; ``hold_test`` in ``+test=core_reset``
+   * - R55
+     - STATUS bit 0 is served from the request's guard, whose synchronizer
+       the APB reset clears, so for about three ``pclk`` cycles after
+       every APB reset it reads "core in reset" with ``rst_n`` high
+     - moderate
+     - bit 0 comes from a second two-flop copy of the core reset in the
+       ``pclk`` domain that no reset clears, three cycles behind a fall of
+       ``rst_n`` and five behind a rise
+     - ``+test=status_reset +seed=8``
+   * - R56
+     - the demapper computes the linear metrics Tk = 2^(11-k) g - |T(k-1)|,
+       which equal the max-log LLR only within 2d of a bit's boundary; at
+       an outer level the max-log value is larger (64-QAM at 1792 with
+       gain 6: L0 = 1 against 3), and 15 of the 21 bit positions from
+       16-QAM to 4096-QAM differ somewhere
+     - major
+     - every bit takes the max-log metric (j + 1)(|Tk| - j d g) of
+       specification section 4.2, exact, with the offset a stage ahead;
+       the demapper grows from 40,853 to 82,771 um2 synthesized
+     - ``+test=maxlog``; ``make model-check`` against a brute-force
+       max-log over the levels
+   * - R57
+     - the metric loop's margin was timed with every signal wire on met2,
+       21% below the wire capacitance of the condition it names (met1 with
+       maximum RC and the kit update), and with ideal clocks on the final
+       database
+     - moderate
+     - ``scripts/loop_margin.tcl`` takes the flow's signal layer, met1,
+       with both factors and propagates the clocks on a clock tree
+     - ``make loop-margin-final`` on the base and the ECO of run 88
 
 Open risk: the turbo permutation, puncture patterns and channel interleaver of
 IEEE 1901 were not found in the material available, so the block uses its own
