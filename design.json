@@ -67,10 +67,7 @@
       "+test=backpressure +case=workload +seed=3 +stall=15000",
       "+test=core_reset +case=lowsnr +seed=5",
       "+test=apb_reset +seed=9",
-      "+test=random +case=lowsnr +seed=2",
-      "+test=tone_cut +seed=7",
-      "+test=status_reset +seed=8",
-      "+test=maxlog"
+      "+test=random +case=lowsnr +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

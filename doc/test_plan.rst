@@ -45,6 +45,16 @@ table gives every run and own test, with what it shows.
        two blocks and the padding, random input gaps and random ``dec_ready``.
    * - ``+test=rates``
      - Rates 1/2 and 16/18, the 16/18 block in the slot of a rate 1/2 block.
+       Then, after both resets and with FRAME 0x201, a write of tone-map row
+       146 (map 1) meets the block mark of a map 1 frame 3 to 10 ``clk``
+       cycles after its setup phase, followed by 1 to 20 carriers and then
+       none, at 24 points. Every tone-map access must end within the bound of
+       the tone-map port given in "Ports, registers and reset behaviour of
+       tdec", section 5.1, and the row must hold the new value after a normal
+       end and the old one after PSLVERR. A write to map 1 is then refused, a
+       block mark on the masked map 0 ends the frame, and ABORTS counts the
+       frames cut. A write still open 400 ``pclk`` cycles after the bound
+       fails the run and is released by a core reset.
    * - ``+test=robo``
      - High-speed and standard ROBO copies summed, a mini-ROBO PHY block
        refused, one-carrier PHY blocks in every ROBO mode abandoned by the next
@@ -69,7 +79,12 @@ table gives every run and own test, with what it shows.
      - Every variable and SRAM word starts random. Blocks at a cap of one
        iteration without early stop, first after power-up, then after a block
        that stopped early at a cap of 15, then after another one-iteration
-       block, match the model's decoding of each block alone.
+       block, match the model's decoding of each block alone. Then three
+       blocks of 16- to 4096-QAM carriers at gains 4 to 40 and a cap of one
+       iteration, with their levels scaled by 0.95 to 1.25 so that about a
+       third of the carriers lie at or beyond an outer level. The case is
+       refused unless each of these blocks decodes differently when the level
+       weights (j + 1) of the max-log metric are left out.
    * - ``+test=backpressure +case=workload +seed=3 +stall=15000``
      - The same hold with the six-block workload at four iterations, where
        block 4 must not fill while block 0 waits, then ``dec_ready`` low for
@@ -89,34 +104,16 @@ table gives every run and own test, with what it shows.
        every register reads its reset value from the first access after
        ``presetn`` rises, ``car_ready`` stays low until CTRL is written, and
        block 1 and the next PHY block decode with the reset values. Then
-       ``presetn`` at eight points of a register write.
+       ``presetn`` at eight points of a register write. Then ``presetn``
+       pulses of 10 to 70 ns at six release phases, each followed at once by
+       a STATUS read that must return 0 without PSLVERR, and a DECODE read
+       that must return its reset value, and ``rst_n`` pulses at five phases,
+       with STATUS taken at the third or fourth ``pclk`` edge after ``rst_n``
+       falls, which must read 1, and at the fifth to seventh edge after it
+       rises, which must read 0.
    * - ``+test=random +case=lowsnr +seed=2``
      - Blocks that do not converge, so that every extrinsic value reaches the
        output, with random input gaps and random ``dec_ready``.
-   * - ``+test=tone_cut +seed=7``
-     - With FRAME 0x201, a write of tone-map row 146 (map 1) meets the block
-       mark of a map 1 frame 3 to 10 ``clk`` cycles after its setup phase,
-       followed by 1 to 20 carriers and then none, at 24 points. Every
-       tone-map access must end within the bound of the tone-map port given in
-       "Ports, registers and reset behaviour of tdec", section 5.1, and the
-       row must hold the new value after a normal end and the old one after
-       PSLVERR. A write to map 1 is then refused, a block mark on the masked
-       map 0 ends the frame, and ABORTS counts the frames cut. A write still
-       open 400 ``pclk`` cycles after the bound fails the run and is released
-       by a core reset.
-   * - ``+test=status_reset +seed=8``
-     - ``presetn`` pulses of 10 to 70 ns at six release phases, each followed
-       at once by a STATUS read that must return 0 without PSLVERR, and a
-       DECODE read that must return its reset value. Then ``rst_n`` pulses at
-       five phases, with STATUS taken at the third or fourth ``pclk`` edge
-       after ``rst_n`` falls, which must read 1, and at the fifth to seventh
-       edge after it rises, which must read 0.
-   * - ``+test=maxlog``
-     - 16- to 4096-QAM carriers at gains 4 to 40, with their levels scaled by
-       0.95 to 1.25 so that about a third of them lie at or beyond an outer
-       level, decoded at a cap of one iteration. The case is refused unless
-       every block decodes differently when the level weights (j + 1) of the
-       max-log metric are left out.
    * - ``make model-check``
      - The model against its own rules: trellis and permutation, encoder and
        fill order, demapper, front end, noiseless decoding, and a bit error

@@ -91,19 +91,24 @@ def unweighted_words(case):
     return words
 
 
-def outer_share(case):
-    """Share of carriers with an axis at or beyond its outer level."""
+def outer_share(case, first_frame=0):
+    """Share of carriers from PHY block first_frame on with an axis at or
+    beyond its outer level."""
     frame = -1
     outer = 0
+    count = 0
     for word in case.line.words:
         f = m.carrier_fields(word)
         frame += f["block_mark"]
+        if frame < first_frame:
+            continue
         code = int(case.maps[m.frame_fields(case.frames[frame])["map"]][f["index"]])
         hit = False
         for y, bits in zip((f["i"], f["q"]), m.carrier_bits(code, m.ROBO_OFF)):
             hit |= bits > 0 and abs(y) >= (1 << 11) - (1 << (11 - bits))
         outer += hit
-    return outer / len(case.line.words)
+        count += 1
+    return outer / count
 
 # ------------------------------------------------------------------------------
 # Transmitter
@@ -376,18 +381,36 @@ def case_early_cap():
     # one-iteration blocks behind a converged block and behind each other
     case.send(0, m.RATE_1_2, m.ROBO_OFF, 1, [case.info()], m.decode_value(1, False))
     case.send(1, m.RATE_16_21, m.ROBO_OFF, 1, [case.info()], m.decode_value(1, False))
+
+    # 16- to 4096-QAM at gains 4 to 40, a third of the carriers at or beyond
+    # an outer level, decoded at a cap of one iteration
+    case.maps[2] = random_codes(case.rng, 4, 8)
+    case.line.set_noise(0.35)
+    case.line.gains = (4, 40)
+    case.line.stretch = (0.95, 1.25)
+    decode = m.decode_value(1, False)
+    case.send(2, m.RATE_1_2, m.ROBO_OFF, 2, [case.info(), case.info()], decode)
+    case.send(2, m.RATE_16_21, m.ROBO_OFF, 1, [case.info()], decode)
     case.decode_file = True
 
+    # One iteration keeps the words of blocks 4 to 6 close to the LLRs, so
+    # each of them must change when the level weights are left out.
     def verify(results):
         require(results[0]["half_iterations"] == 2 and not results[0]["early_stop"],
                 "early_cap: block 0 must stop at the cap")
         require(results[1]["early_stop"] and 4 <= results[1]["half_iterations"] < 30,
                 "early_cap: block 1 must stop early after several half-iterations")
-        for k in (0, 2, 3):
+        for k in (0, 2, 3, 4, 5, 6):
             require(results[k]["half_iterations"] == 2 and not results[k]["early_stop"],
                     "early_cap: block %d must stop at a cap of 1" % k)
+        for k in (0, 2, 3):
             require(random_starts(case, k) != results[k]["words"],
                     "early_cap: block %d decodes alike from random boundary metrics" % k)
+        share = outer_share(case, first_frame=4)
+        require(share >= 0.3, "early_cap: %.2f of carriers at or beyond the outer levels" % share)
+        plain = unweighted_words(case)
+        require(all(plain[k] != results[k]["words"] for k in (4, 5, 6)),
+                "early_cap: a block decodes alike without the level weights")
     case.verify = verify
     return case
 
@@ -504,33 +527,9 @@ def case_staging():
     return case
 
 
-def case_maxlog():
-    case = Case("maxlog", 114)
-    case.maps[0] = random_codes(case.rng, 4, 8)
-    case.maps[2] = random_codes(case.rng, 4, 8)
-    case.line = Line(1114, rho=0.35, gains=(4, 40), stretch=(0.95, 1.25))
-    decode = m.decode_value(1, False)
-    case.send(0, m.RATE_1_2, m.ROBO_OFF, 2, [case.info(), case.info()], decode)
-    case.send(2, m.RATE_16_21, m.ROBO_OFF, 1, [case.info()], decode)
-    case.decode_file = True
-
-    # One iteration keeps the words close to the LLRs, so every block must
-    # change when the level weights are left out.
-    def verify(results):
-        share = outer_share(case)
-        require(share >= 0.3, "maxlog: %.2f of carriers at or beyond the outer levels" % share)
-        require(all(r["half_iterations"] == 2 and not r["early_stop"] for r in results),
-                "maxlog: blocks must stop at a cap of 1")
-        plain = unweighted_words(case)
-        require(all(w != r["words"] for w, r in zip(plain, results)),
-                "maxlog: a block decodes alike without the level weights")
-    case.verify = verify
-    return case
-
-
 CASES = (case_workload, case_mods, case_rates, case_robo, case_perm3, case_frames,
          case_early, case_early_cap, case_lowsnr, case_handover, case_defaults, case_apb_reset,
-         case_staging, case_maxlog)
+         case_staging)
 
 # ------------------------------------------------------------------------------
 # Model run and files

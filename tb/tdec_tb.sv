@@ -2000,6 +2000,22 @@ module tdec_tb;
     $display("FIGURE steady_to_ns %0.0f", block_end_time[expected_total - 1]);
   endtask
 
+  // Both resets again, for a test that follows the case traffic
+  task automatic restart();
+    @(negedge clk);
+    #1.0;
+    rst_n      = 1'b0;
+    presetn    = 1'b0;
+    input_open = 1'b0;
+    repeat (20) @(negedge clk);
+    #2.0;
+    rst_n = 1'b1;
+    @(negedge pclk);
+    #4.0;
+    presetn = 1'b1;
+    wait_core_ready();
+  endtask
+
   // Case traffic with the checks of the run
   task automatic case_run();
     // configuration
@@ -2037,7 +2053,14 @@ module tdec_tb;
 
     // run results
     if (test_name == "perm3") staging_test();
-    if (test_name == "apb_reset") apb_reset_write_test();
+    if (test_name == "apb_reset") begin
+      apb_reset_write_test();
+      status_reset_test();
+    end
+    if (test_name == "rates") begin
+      restart();
+      tone_cut_test();
+    end
     if (test_name == "core_reset") begin
       core_defaults_test();
       scan_mode_test();
@@ -2067,13 +2090,13 @@ module tdec_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_state = 32'(seed) * 32'h9E37_79B9 ^ 32'h2545_F491;
     if (random_state == 0) random_state = 32'h2545_F491;
-    with_decode = test_name == "early_cap" || test_name == "maxlog";
+    with_decode = test_name == "early_cap";
     if ($value$plusargs("stall=%d", stall_cycles)) stall_armed = stall_cycles > 0;
     $display("test %s, case %s, seed %0d, clk %0.3f ns", test_name, case_name, seed, period_ns);
 
     // run settings
     case (test_name)
-      "workload", "rates", "robo", "early", "early_cap", "perm3", "maxlog", "tone_cut", "status_reset": ;
+      "workload", "rates", "robo", "early", "early_cap", "perm3": ;
       "mods", "random": begin
         ready_mode = 1;
         send_gaps  = 1'b1;
@@ -2112,9 +2135,7 @@ module tdec_tb;
     wait_core_ready();
 
     // run
-    if (test_name == "tone_cut") tone_cut_test();
-    else if (test_name == "status_reset") status_reset_test();
-    else case_run();
+    case_run();
     end_run();
   end
 
