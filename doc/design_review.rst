@@ -425,7 +425,8 @@ requirements after run 87.
        and the access ends with PSLVERR and changes nothing; every
        tone-map access ends within 32 ``pclk`` cycles plus one ``clk``
        cycle per carrier on the port
-     - ``+test=tone_cut +seed=7``; ``hold_test`` in ``+test=core_reset``
+     - ``+test=rates``, after its case; ``hold_test`` in
+       ``+test=core_reset``
    * - R55
      - STATUS bit 0 is served from the request's guard, whose synchronizer
        the APB reset clears, so for about three ``pclk`` cycles after
@@ -434,7 +435,7 @@ requirements after run 87.
      - bit 0 comes from a second two-flop copy of the core reset in the
        ``pclk`` domain that no reset clears, three cycles behind a fall of
        ``rst_n`` and five behind a rise
-     - ``+test=status_reset +seed=8``
+     - ``+test=apb_reset +seed=9``, after its case
    * - R56
      - the demapper computes the linear metrics Tk = 2^(11-k) g - |T(k-1)|,
        which equal the max-log LLR only within 2d of a bit's boundary; at
@@ -445,8 +446,8 @@ requirements after run 87.
      - every bit takes the max-log metric (j + 1)(|Tk| - j d g) of
        specification section 4.2, exact, with the offset a stage ahead;
        the demapper grows from 40,853 to 82,771 um2 synthesized
-     - ``+test=maxlog``; ``make model-check`` against a brute-force
-       max-log over the levels
+     - blocks 4 to 6 of ``+test=early_cap``; ``make model-check``
+       against a brute-force max-log over the levels
    * - R57
      - the metric loop's margin was timed with every signal wire on met2,
        21% below the wire capacitance of the condition it names (met1 with
