@@ -545,37 +545,38 @@ tdec_sync          two-flop synchronizer and reset synchronizer
 ---------
 
 The requirements estimate about 40,000 placed cells. At ``WINDOW`` = 12, the
-smallest window that the bound allows, synthesis gives 105,314 cells (buffers
-and ties included) and 743,422 um2, and the clock tree brings the placed
-count to 117,329 (run 22) and, with the kit's transition limit in the
-placement's repair, to 109,729 (run 49). The table gives the synthesized count by unit.
+smallest window that the bound allows, synthesis gives 113,440 cells (buffers
+and ties included) and 784,990 um2 (run 88). The table gives the synthesized
+count by unit.
 
 =================  ==========  =======  ==========
 Unit               Instances   Cells    Area (um2)
 =================  ==========  =======  ==========
-tdec_siso          4           86,474   593,310
-tdec_demap         1           5,730    40,853
-tdec_xbar          1           2,657    17,428
-tdec_regs          1           1,824    16,956
-tdec_combine       1           1,671    11,139
-tdec_chbuf         1           1,625    9,686
-tdec_out           1           1,501    16,112
-tdec_ilv           1           1,350    10,763
-tdec_nii           1           1,076    6,621
+tdec_siso          4           86,344   592,734
+tdec_demap         1           14,003   82,771
+tdec_regs          1           1,878    17,174
+tdec_xbar          1           2,633    17,126
+tdec_out           1           1,435    16,110
 tdec_sram          10          726      12,994
-tdec_iter          1           387      4,484
-others             -           293      3,080
-Total              -           105,314  743,422
+tdec_combine       1           1,664    11,381
+tdec_ilv           1           1,344    10,700
+tdec_chbuf         1           1,660    9,803
+tdec_nii           1           1,076    6,621
+tdec_iter          1           380      4,437
+others             -           297      3,142
+Total              -           113,440  784,990
 =================  ==========  =======  ==========
 
-The workers hold 82% of the cells. Each completes a trellis step in every
+The workers hold 76% of the cells. Each completes a trellis step in every
 cycle (section 6.2), so nothing of a step can be shared over cycles: the 32
 branch sums, eight four-way maxima and the normalization of the forward and
 of the backward recursion, the 32 three-input sums and four eight-way maxima
 of the symbol outputs, and the stack of 12 forward metric sets (1,284 flops).
-That comes to about 19,000 gates and 2,699 flops a worker. The planned size
-is therefore 105,000 synthesized and 117,000 placed cells, and the estimate
-of 40,000 is not met by a design of the required throughput.
+That comes to about 19,000 gates and 2,699 flops a worker. The demapper's
+max-log metrics (section 4.2) take a weight multiplier and an offset
+multiplier for each of bits 0 to 4 of each axis, about 42,000 um2. The
+planned size is therefore 113,000 synthesized cells, and the estimate of
+40,000 is not met by a design of the required throughput.
 
 13.3 Signals between units
 --------------------------
