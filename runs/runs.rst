@@ -132,4 +132,9 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 85     24e7d78*  synthesis       -       -       -       -         -       758137  ``16_mapping_for_area.rst``
 86     24e7d78*  synthesis       -       -       -       -         -       800846  ``16_mapping_for_area.rst``
 87     24e7d78*  detail place    -       -       -       -         -       743422  ``16_mapping_for_area.rst``
+88     0cf5be0   global route    -0.181  -0.255  -0.020  18242     -       -       ``17_maxlog_release.rst``
+88     0cf5be0   detail route 3  -       -       -       18242     114101  -       ``17_maxlog_release.rst``
+88     0cf5be0   round pass 4    -       -       -       18242     58656   -       ``17_maxlog_release.rst``
+88     0cf5be0   GDS, sign-off   -5.452  -       -0.565  18242     13780   971028  ``17_maxlog_release.rst``
+88     0cf5be0   ECO, sign-off   -8.639  -       -0.252  -         29298   991511  ``17_maxlog_release.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
