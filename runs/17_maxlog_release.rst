@@ -177,5 +177,9 @@ base was not traced.
 - The routing rounds were cut at pass 4 and still took a quarter off a
   pass; DRC, LVS, antenna and the routed slack are those of an
   unfinished route.
+- Weaknesses of the new tests: at gains 4 to 40 no LLR of the max-log
+  blocks depends on the clamp of j, so the case does not check it; and
+  the tone-map bound counts from the rising edge that samples the setup
+  phase, which could be one cycle off the interface's meaning.
 - Not run: the antenna repair after routing, any ECO of the base's
   violations, and the loop on routed wires.
