@@ -286,9 +286,6 @@ clk    12.5       40          0.375, 0.05           5.258, 2.868, 1.862
 pclk   20         40          0.6, 0.05             5.836, 3.175, 2.063
 =====  =========  ==========  ====================  =======================
 
-The carrier port registers (``car_*``) are clocked about 0.3 ns after the
-mean arrival of ``clk``.
-
 In functional mode ``clk`` and ``pclk`` are asynchronous. Every crossing is a
 four-phase handshake on held data, bounded by ``set_max_delay 12.5
 -ignore_clock_latency`` and without a hold check. In shift both pins take one
