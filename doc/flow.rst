@@ -153,12 +153,11 @@ Routing         detailed routing passes         three in the flow's stage, up to
                                                 the end iteration 2 of
                                                 ``DETAILED_ROUTE_END_ITERATION``,
                                                 then rounds (section 12)
-Routing         ``ROUTE_PATIENCE``,             3 and 4 (``flow/route_rounds.mk``):
+Routing         ``ROUTE_PATIENCE``,             3 and 40 (``flow/route_rounds.mk``):
                 ``ROUTE_ROUND_END_ITERATION``   a round stops after three passes
                                                 without 1% off the best count, or
-                                                at pass 4 of the router's
-                                                schedule while the global route
-                                                overflows
+                                                at pass 40 of the router's
+                                                schedule
 Routing         ``ROUTE_THREADS``               12 threads from detailed routing
                                                 on, 8 before it
 Finish          ``POST_DENSITY_FILL_TCL``       ``flow/finish.tcl``: a net named

@@ -179,7 +179,7 @@ sign-off and own scripts on the final database (`make signoff-base`)
 beside the kit-update ECO's stages (`make eco`), and then the ECO's
 sign-off and figures (`make eco-signoff`). Detailed routing goes on in
 rounds after the flow's three passes (`doc/flow.rst`, section 12), which
-end at pass 4 while the global route overflows. In run 88 the flow took
+end when three passes in a row take less than 1% off the best count. In run 88 the flow took
 1 hour 39 minutes to the end of the flow's three passes,
 and the rounds 66 minutes; a stopped run resumes from its best pass. It
 runs outside CI; `make signoff SIGNOFF_FLAGS=--record` also
