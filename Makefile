@@ -141,7 +141,7 @@ sram-slew:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The flow takes eight threads and the function checks four, side by side.
+# The placement takes eight threads and the function checks four, side by side.
 # Each side is one recipe, so that neither waits for a job slot.
 ci-function:
 	$(MAKE) function

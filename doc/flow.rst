@@ -12,7 +12,7 @@ corner (ff, 1.95 V, -40 C) at once, and reads the typical SRAM view at both.
 Every stage writes its database under ``build/flow/results/sky130hd/tdec/base``.
 
 The make targets below are defined in ``flow/flow.mk`` and run from the
-project's root with eight threads. A stage runs again only when the content of
+project's root with four threads. A stage runs again only when the content of
 its inputs, the tools or the stage before it has changed, which a hash stamp in
 ``build/flow/stamps`` records.
 
@@ -95,6 +95,11 @@ Placement       ``PLACE_DENSITY``               0.70, since the spine holds
 Placement       ``BUFFER_PORTS_ARGS``           ``buf_4``, since the stock choice
                                                 is a delay cell
 Placement       ``GPL_ROUTABILITY_DRIVEN``      0, see section 8
+Placement       ``PRE_GLOBAL_PLACE_TCL``        ``flow/worker_seed.tcl``: the
+                                                workers start one to a column
+                                                (section 4.4)
+Placement       ``WORKER_SEED_SCALE``           0.7 of each worker's stretch
+                                                of the spine at the start
 Placement       ``POST_GLOBAL_PLACE_TCL``       ``flow/global_place.tcl``: scan
                                                 stitching, then
                                                 ``flow/place_report.tcl``, which
@@ -338,6 +343,23 @@ no edge. The script reports the utilization of each netlist in the frozen
 outline in ``floorplan_outline.txt``. The floorplan check compares core and
 die with the settings, ``scripts/utilization.tcl`` fails on any other outline,
 and the limits hold the die area (``die_area_um2``).
+
+4.4 Workers along the spine
+---------------------------
+
+The four workers hold two thirds of the placed cell area, and global routing
+overflows where two of them overlap along it, since a worker's own nets
+cross a line through its middle 450 to 660 times. From the core's centre
+the placer lays them side by side with overlaps of a column or more.
+``flow/worker_seed.tcl`` therefore runs the placer's quadratic start alone,
+orders the workers west to east by it and moves each one into the stretch
+of the spine under one of columns c1 to c4, between the centres of the
+channels beside it, keeping the order of its cells in x and y and shrunk to
+``WORKER_SEED_SCALE`` of the stretch. The other cells are scaled from the
+quadratic start onto the spine. The timing-driven placement then starts
+from these positions (``-skip_initial_place``). No cell is held. In run 89
+the workers kept 61% to 95% of their placed area in one column each, and
+global routing overflowed by 6,971 against 18,242 from the centre (run 88).
 
 5 Power grid
 ============

@@ -4,7 +4,7 @@
 
 FLOW_WORK    ?= build/flow
 FLOW_CONFIG  ?= flow/config.mk
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 4
 # Detailed routing and the stages after it run on more threads, with three
 # cores left for reports beside them. Results repeat exactly only at the
 # same counts.
@@ -37,7 +37,7 @@ FLOW_COMMON      = $(DESIGN_JSON) flow/config.mk flow/views.tcl \
 SYNTH_INPUTS     = $(FLOW_COMMON) $(FLOW_RTL) flow/synth.mk flow/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_COMMON) flow/floorplan.mk flow/floorplan.tcl flow/macros.tcl \
                    flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl flow/scan_replace.tcl
-PLACE_INPUTS     = $(FLOW_COMMON) flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl \
+PLACE_INPUTS     = $(FLOW_COMMON) flow/place.mk flow/global_place.tcl flow/scan_stitch.tcl flow/worker_seed.tcl \
                    flow/place_report.tcl
 DETAIL_INPUTS    = $(FLOW_COMMON) flow/place.mk flow/padding.tcl flow/detail_place.tcl \
                    flow/tie_place.tcl

@@ -19,3 +19,8 @@ export ENABLE_DPO             = 0
 # The hook pads the tie cells and moves the SRAMs' tie cells beside their
 # pins (flow/tie_place.tcl).
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/detail_place.tcl
+
+# The workers start one to a column (flow/worker_seed.tcl), shrunk to this
+# share of their stretch of the spine.
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/worker_seed.tcl
+export WORKER_SEED_SCALE      = 0.7
