@@ -23,9 +23,10 @@ if {![file readable $::env(ROUTE_IN)]} {
 read_db $::env(ROUTE_IN)
 
 # On a routed database the router can stop in its first pass on a pin whose
-# access it cannot build again (DRT-1231). The nets of such pins, listed in
-# ROUTE_UNROUTE by flow/route_rounds.sh, lose their wires and are routed
-# anew.
+# access it cannot build again (DRT-1231), or after a pass on a net whose
+# wires no longer reach all its pins (DRT-0206). The nets of such pins, and
+# such nets as "net NAME", listed in ROUTE_UNROUTE by flow/route_rounds.sh,
+# lose their wires and are routed anew.
 set block [ord::get_db_block]
 if {[info exists ::env(ROUTE_UNROUTE)] && [file readable $::env(ROUTE_UNROUTE)]} {
     set stream [open $::env(ROUTE_UNROUTE)]
@@ -33,6 +34,19 @@ if {[info exists ::env(ROUTE_UNROUTE)] && [file readable $::env(ROUTE_UNROUTE)]}
     close $stream
     set unrouted 0
     foreach pin $pins {
+        if {[regexp {^net (.+)$} $pin -> net_name]} {
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                puts "detail_route_round: FAIL  no net $net_name"
+                exit 1
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr unrouted
+            }
+            continue
+        }
         set slash [string last / $pin]
         set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
         if {$inst eq "NULL"} {

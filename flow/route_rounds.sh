@@ -17,7 +17,8 @@
 #
 # A stopped run resumes: the next call starts a new round from the best
 # database in passes.txt. A round that stops on pins without access
-# (DRT-1231) starts again with the wires of their nets removed
+# (DRT-1231) or on nets that its connectivity check finds broken (DRT-0206)
+# starts again with the wires of those nets removed
 # (route_rounds/unroute.txt), three times at most. passes.txt and the
 # databases belong to the stamp in route_rounds/stamp, the hash of the
 # stage inputs, the settings and route_round_0.odb; another stamp clears
@@ -110,10 +111,18 @@ while [ ! -f "$dir/done" ]; do
             # times at most.
             pins=$(grep -oE '^\[ERROR DRT-1231\] Pin .* does not have access point' "$log" | \
                    sed -E 's/^\[ERROR DRT-1231\] Pin (.*) does not have access point$/\1/' || true)
+            # A net whose wires no longer reach one of its pins after a pass
+            # stops the router in its connectivity check (DRT-0206). Such a
+            # net is routed anew in the same way.
+            if grep -q '^\[ERROR DRT-0206\]' "$log"; then
+                nets=$(grep -E '^Error: .* [0-9]+ pins? not visited' "$log" | \
+                       sed -E 's/^Error: (.*) [0-9]+ pins? not visited.*$/net \1/' || true)
+                pins=$(printf '%s\n%s' "$pins" "$nets" | sed '/^$/d')
+            fi
             if [ "$rc" -ne 0 ] && [ -n "$pins" ] && [ "$(cat "$dir/retries" 2>/dev/null || echo 0)" -lt 3 ]; then
                 echo "$pins" >> "$dir/unroute.txt"
                 echo $(( $(cat "$dir/retries" 2>/dev/null || echo 0) + 1 )) > "$dir/retries"
-                echo "route round $round: no access to $(echo "$pins" | wc -l) pins, their nets are routed anew"
+                echo "route round $round: $(echo "$pins" | wc -l) pins without access or nets broken, routed anew"
                 again=1
                 break
             fi
