@@ -833,12 +833,17 @@ best pass in ``passes.txt``. On a routed database the router can stop in
 its first pass on a pin whose access it cannot build again (DRT-1231, run
 61's second round); the script then lists the pin in
 ``route_rounds/unroute.txt``, and the next round removes the wires of the
-listed pins' nets before routing, three times at most. The rounds' stamp is the hash of their inputs,
+listed pins' nets before routing, three times at most. After a pass the
+router can also stop in its connectivity check on a net whose wires no
+longer reach one of its pins (DRT-0206, run 89's first round, on the port
+nets ``apb_pwdata[15]`` and ``scan_in[5]``). Such a net is listed as
+``net NAME`` and routed anew in the same way. The rounds' stamp is the hash of their inputs,
 their settings and ``route_round_0.odb``; a new stamp clears them. A run
 whose three passes are already built (as in run 56's work folder) keeps
 them, since ``route-first`` has the stamp of the former ``route`` stage.
 The script fails when a log holds no count, when a pass's database is
 missing or when the router fails; its logic was tried on a stand-in router
 that prints given counts (stop after three stale passes, resume from the
-best pass, zero violations, a new stamp, a pin without access, a failing
+best pass, zero violations, a new stamp, a pin without access, a net
+that fails the connectivity check, a failing
 router, a log without a count) in ``tests/route_rounds.sh``, which CI runs.

@@ -37,10 +37,18 @@ touch "$scratch/flow/detail_route_round.tcl"
 cat > "$scratch/bin/openroad" <<'EOF'
 #!/bin/bash
 # ROUTER_NO_ACCESS names a pin that has no access point until it is listed
-# in ROUTE_UNROUTE.
+# in ROUTE_UNROUTE, and ROUTER_BROKEN_NET a net that fails the connectivity
+# check after pass 0 until it is listed there as "net NAME".
 if [ -n "${ROUTER_NO_ACCESS:-}" ] && ! grep -qxF "$ROUTER_NO_ACCESS" "$ROUTE_UNROUTE" 2>/dev/null; then
     echo "[INFO DRT-0195] Start 0th optimization iteration."
     echo "[ERROR DRT-1231] Pin $ROUTER_NO_ACCESS does not have access point"
+    exit 1
+fi
+if [ -n "${ROUTER_BROKEN_NET:-}" ] && ! grep -qxF "net $ROUTER_BROKEN_NET" "$ROUTE_UNROUTE" 2>/dev/null; then
+    echo "[INFO DRT-0195] Start 0th optimization iteration."
+    echo "Error: $ROUTER_BROKEN_NET 1 pin not visited #guides = 162"
+    echo "Error: checkConnectivity break, net $ROUTER_BROKEN_NET"
+    echo "[ERROR DRT-0206] checkConnectivity error."
     exit 1
 fi
 pass=0
@@ -135,6 +143,14 @@ ROUTER_NO_ACCESS='u_ilv/index_pos\[4\]$_DFFE_PN0P_/RESET_B' \
     run_case access "50000 50000 50000 0" 0.2 two 0 0 "final"
 if ! grep -qxF 'u_ilv/index_pos\[4\]$_DFFE_PN0P_/RESET_B' "$results/route_rounds/unroute.txt" 2>/dev/null; then
     fail "access: the pin is not listed for the next round"
+fi
+
+# A net that fails the connectivity check stops the round once; the next
+# round lists it and ends at zero violations.
+ROUTER_BROKEN_NET='apb_pwdata[15]' \
+    run_case broken "50000 50000 50000 0" 0.2 five 0 0 "final"
+if ! grep -qxF 'net apb_pwdata[15]' "$results/route_rounds/unroute.txt" 2>/dev/null; then
+    fail "broken: the net is not listed for the next round"
 fi
 
 # A failing router fails the script.
