@@ -79,7 +79,9 @@ requirements after run 87.
      - serious
      - one worker per column, spread into the channels beside it
      - utilization by region at the first placement: spine 50%, channels at
-       most 43%; the workers are not yet held under their columns (open)
+       most 43%; since commit 8631227 each worker starts the placement
+       under a column of its own and keeps 61% to 95% of its placed area
+       there, with none held (run 89, record 18)
    * - R9
      - the metric loop budget used ordinary flops and forgot the load mux
      - serious

@@ -137,4 +137,12 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 88     0cf5be0   round pass 4    -       -       -       18242     58656   -       ``17_maxlog_release.rst``
 88     0cf5be0   GDS, sign-off   -5.452  -       -0.565  18242     13780   971028  ``17_maxlog_release.rst``
 88     0cf5be0   ECO, sign-off   -8.639  -       -0.252  -         29298   991511  ``17_maxlog_release.rst``
+89     8631227   global route    -0.121  -0.443  -0.012  6971      -       -       ``18_worker_seed.rst``
+89     f7974f3   detail route 3  -       -       -       6971      79476   -       ``18_worker_seed.rst``
+89     f7974f3   round pass 8    -       -       -       6971      14869   -       ``18_worker_seed.rst``
+89     f7974f3   GDS, sign-off   -5.719  -       -1.046  6971      3665    955903  ``18_worker_seed.rst``
+89     f7974f3   ECO, sign-off   -13.30  -       -1.191  -         12850   968946  ``18_worker_seed.rst``
+90     8631227*  detail place    -       -       -       -         -       760821  ``18_worker_seed.rst``
+91     8631227*  floorplan       -       -       -       -         -       760821  ``18_worker_seed.rst``
+92     8631227*  global place    -       -       -       -         -       -       ``18_worker_seed.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
