@@ -64,7 +64,9 @@ count stops falling. What run 89 shows (record `runs/18_worker_seed.rst`):
   fall short of release 1.0's (the table below and record 18, section 5):
   setup at ss (-5.719 against -3.599 ns), the routing check, DRC, LVS
   shorts, the clock slew, the `pclk` port skew, the SRAM pins over their
-  slew and the capacitance misses.
+  slew and the capacitance misses, and on the ECO the hold at ss, the
+  clock slew and the `pclk` port skew. The ECO's DRC count is back below
+  release 1.0's (12,850 against 23,155).
 - **The metric loop** keeps 0.368 ns against 0.5 ns (run 88: 0.301 ns).
 - Still open from release 1.0: the routing rounds leave the three clock
   trunk nets in pieces (`parasitics`, LVS opens), the SRAM pins' single
