@@ -54,14 +54,14 @@ $(KIT_STAMP): flow/kit_update.tcl
 
 $(ECO_WORK)/parasitics/slow.spef: RC = max
 $(ECO_WORK)/parasitics/fast.spef: RC = min
-$(ECO_WORK)/parasitics/%.spef: $(ECO_BASE_ODB) $(KIT_STAMP) eco/extract.tcl
+$(ECO_WORK)/parasitics/%.spef: $(ECO_BASE_ODB) $(KIT_STAMP) eco/extract.tcl flow/net_names.tcl
 	@mkdir -p $(dir $@) $(ECO_LOGS)
 	env ECO_ODB=$(ECO_BASE_ODB) ECO_RULES=$(KIT_RCX).$(RC).calibre \
 	    ECO_RC_TCL=$(KIT_DIR)/setRC.tcl ECO_SPEF=$@.part \
 	    openroad -exit -no_splash -threads 1 eco/extract.tcl > $(ECO_LOGS)/extract_$*.log 2>&1
 	mv $@.part $@
 
-$(ECO_WORK)/1_edit.odb: $(ECO_BASE_ODB) $(KIT_STAMP) eco/edit.tcl flow/global_route.tcl \
+$(ECO_WORK)/1_edit.odb: $(ECO_BASE_ODB) $(KIT_STAMP) eco/edit.tcl flow/net_names.tcl flow/global_route.tcl \
                         flow/padding.tcl constraints/tdec_func.sdc constraints/tdec_common.tcl \
                         $(ECO_WORK)/parasitics/slow.spef $(ECO_WORK)/parasitics/fast.spef
 	@mkdir -p $(ECO_LOGS)

@@ -2,16 +2,38 @@
 # edit.tcl    Banned cells replaced and timing repaired
 # ------------------------------------------------------------------------------
 #
-# Run by eco/eco.mk from the project's root. ECO_REPAIR picks the repair
-# steps (design, setup, hold) and ECO_HOLD_MARGIN the hold margin in ns.
+# Run from the project's root by eco/eco.mk on the updated kit, and by
+# flow/route_repair.sh on the routed base with the flow's own kit.
+# ECO_KIT is a kit folder (lib/, setRC.tcl, dont_use.txt); ECO_LIB_DIR,
+# ECO_RC_TCL and ECO_BANNED (a file of barred cells, one a line; an empty
+# file bars none) stand in for its parts. ECO_REPAIR picks the repair steps
+# (design, setup, hold), ECO_HOLD_MARGIN the hold margin in ns, and
+# ECO_CLOCK_SPLIT=1 splits slow clock nets first (eco/clock_split.tcl).
 
-foreach name {ECO_BASE_ODB ECO_KIT ECO_SPEF_SLOW ECO_SPEF_FAST ECO_VIEWS ECO_OUT_ODB ECO_REPORTS} {
+foreach name {ECO_BASE_ODB ECO_SPEF_SLOW ECO_SPEF_FAST ECO_VIEWS ECO_OUT_ODB ECO_REPORTS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "edit: FAIL  $name is not set"
         exit 1
     }
 }
-set kit $::env(ECO_KIT)
+proc kit_part {name part} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        set path $::env($name)
+    } elseif {[info exists ::env(ECO_KIT)] && $::env(ECO_KIT) ne ""} {
+        set path $::env(ECO_KIT)/$part
+    } else {
+        puts "edit: FAIL  neither $name nor ECO_KIT is set"
+        exit 1
+    }
+    if {![file readable $path]} {
+        puts "edit: FAIL  cannot read $path"
+        exit 1
+    }
+    return $path
+}
+set lib_dir     [kit_part ECO_LIB_DIR lib]
+set rc_tcl      [kit_part ECO_RC_TCL setRC.tcl]
+set banned_file [kit_part ECO_BANNED dont_use.txt]
 set repair_steps {design setup hold}
 if {[info exists ::env(ECO_REPAIR)]} {
     set repair_steps $::env(ECO_REPAIR)
@@ -25,17 +47,22 @@ file mkdir $reports
 set ::env(TDEC_FLOW_DIR) [file normalize flow]
 
 # ------------------------------------------------------------------------------
-# Updated kit and base database
+# Kit and base database
 # ------------------------------------------------------------------------------
 
 set sram sky130_sram_2kbyte_1rw1r_32x512_8
 define_corners slow fast
-read_liberty -corner slow $kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner slow $lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 read_liberty -corner slow $::env(ECO_VIEWS)/${sram}_slow.lib
-read_liberty -corner fast $kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+read_liberty -corner fast $lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 read_liberty -corner fast $::env(ECO_VIEWS)/${sram}_fast.lib
 read_db $::env(ECO_BASE_ODB)
 set block [ord::get_db_block]
+
+# Nets named like an instance take the suffix _net, as in extraction
+# (eco/extract.tcl), so that the parasitics find them.
+source flow/net_names.tcl
+puts "edit: [rename_nets_apart $block] nets renamed apart from the instances of the same name"
 
 # The flow's constraints, with both scan controls free as in the flow
 set ::env(TDEC_SCAN_FREE) 1
@@ -43,7 +70,7 @@ set ::clock_tree_built 1
 read_sdc constraints/tdec_func.sdc
 set_propagated_clock [all_clocks]
 
-source $kit/setRC.tcl
+source $rc_tcl
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 
@@ -51,7 +78,7 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 # Barred cells
 # ------------------------------------------------------------------------------
 
-set channel [open $kit/dont_use.txt r]
+set channel [open $banned_file r]
 set kit_dont_use [split [string trim [read $channel]] "\n"]
 close $channel
 set flow_dont_use {}
@@ -278,6 +305,69 @@ puts "edit: $replaced_count banned instances replaced, [llength $added_names] ce
 report_state replaced
 
 # ------------------------------------------------------------------------------
+# Input ports
+# ------------------------------------------------------------------------------
+
+# Each input port that switches drives a buffer of its own (sign-off
+# 'electrical'). Scan stitching joins a chain's first register to its scan
+# input port directly, so a port that drives a register's pin gets a buffer
+# here, placed at the port and legalized below with the other new cells.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} {
+        continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[regexp {^sky130_fd_sc_hd__(s?e?df|dlx)} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers == 0} {
+        continue
+    }
+    set port [$bterm getName]
+    set base_name port_buffer_[regsub -all {[^A-Za-z0-9]+} $port _]
+    if {[$block findInst $base_name] ne "NULL" || [$block findNet ${base_name}_net] ne "NULL"} {
+        puts "edit: FAIL  $base_name is taken"
+        exit 1
+    }
+    set loads [$net getITerms]
+    set buffered [odb::dbNet_create $block ${base_name}_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    set buffer [odb::dbInst_create $block [master_of buf_4] $base_name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend port_buffers $port
+}
+global_connect
+puts "edit: [llength $port_buffers] input ports given a buffer: $port_buffers"
+
+# ------------------------------------------------------------------------------
+# Clock nets
+# ------------------------------------------------------------------------------
+
+# With ECO_CLOCK_SPLIT set to 1, clock nets whose sinks have slowed in
+# routing are split (eco/clock_split.tcl). The kit-update ECO keeps the
+# clock tree as it is.
+if {[info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT) eq "1"} {
+    source eco/clock_split.tcl
+    global_connect
+    puts "edit: $clock_split_count clock nets split"
+    report_state clock_split
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -430,22 +520,8 @@ if {$unpowered > 0} {
     exit 1
 }
 
-# A net named like an instance reads wrongly from SPEF, where the node
-# "net:index" is taken for the instance's pin, and Yosys refuses the netlist.
-# The flow's finish stage renames them (flow/finish.tcl); this covers a base
-# built before it, and the nets that the edits add. Such nets take the suffix
-# _net here; no shape changes.
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    if {[$block findNet ${name}_net] ne "NULL"} {
-        puts "edit: FAIL  net $name shares its name with an instance, and ${name}_net is taken"
-        exit 1
-    }
-    $net rename ${name}_net
-    incr renamed
-}
-puts "edit: $renamed nets renamed apart from the instances of the same name"
+# Nets that the edits add and that are named like an instance take the
+# suffix _net (flow/net_names.tcl).
+puts "edit: [rename_nets_apart $block] nets renamed apart from the instances of the same name"
 
 write_db $::env(ECO_OUT_ODB)

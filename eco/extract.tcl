@@ -20,6 +20,10 @@ foreach name {ECO_ODB ECO_RULES ECO_RC_TCL} {
 
 read_db $::env(ECO_ODB)
 
+# Nets named like an instance take the suffix _net, as in eco/edit.tcl.
+source [file join [file dirname [info script]] .. flow net_names.tcl]
+puts "extract: [rename_nets_apart [ord::get_db_block]] nets renamed apart from the instances of the same name"
+
 # The technology LEF gives the cuts no resistance, so they take the
 # kit's placement values (kohm) before extraction.
 set tech [ord::get_db_tech]

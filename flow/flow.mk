@@ -47,8 +47,11 @@ CTS_INPUTS       = $(FLOW_COMMON) flow/cts.mk flow/cts.tcl flow/padding.tcl flow
 GRT_INPUTS       = $(FLOW_COMMON) flow/route.mk flow/global_route.tcl flow/padding.tcl
 ROUTE_INPUTS     = $(FLOW_COMMON) flow/route.mk flow/detail_route.mk
 ROUND_INPUTS     = $(ROUTE_INPUTS) flow/route_rounds.mk flow/route_rounds.sh \
-                   flow/detail_route_round.tcl
-FINISH_INPUTS    = $(FLOW_COMMON) flow/route.mk flow/detail_route.mk flow/finish.tcl
+                   flow/detail_route_round.tcl flow/route_repair.sh eco/extract.tcl \
+                   eco/edit.tcl eco/clock_split.tcl flow/net_names.tcl flow/global_route.tcl \
+                   flow/padding.tcl
+FINISH_INPUTS    = $(FLOW_COMMON) flow/route.mk flow/detail_route.mk flow/finish.tcl \
+                   flow/net_names.tcl
 
 # A stage runs again only when the content of its inputs, the tools or the
 # database of the stage before it has changed. Each stamp holds the hash that
@@ -106,7 +109,9 @@ grt: cts
 
 # Detailed routing runs as the flow's stage (three passes, round 0) and then
 # in rounds that save every pass and stop when the count stops falling
-# (flow/route_rounds.sh). A stopped run resumes from its best pass.
+# (flow/route_rounds.sh). Once the count falls below ROUTE_REPAIR_BELOW, the
+# best database is repaired (flow/route_repair.sh) and the rounds go on
+# from it. A stopped run resumes from its best pass.
 route-first: grt
 	@mkdir -p $(FLOW_STAMPS)
 	@hash=$$($(call flow_hash,$(ROUTE_INPUTS) $(FLOW_RESULTS)/5_1_grt.odb)); \
@@ -122,8 +127,9 @@ route-first: grt
 	fi
 
 route-rounds: route-first
-	flow/route_rounds.sh $(abspath $(FLOW_WORK)) $(ROUTE_THREADS) $(ROUTE_ROUND_END_ITERATION) \
-	    $(ROUTE_PATIENCE) $$($(call flow_hash,$(ROUND_INPUTS)))
+	env ROUTE_REPAIR_DONT_USE="$(call orfs_variable,DONT_USE_CELLS)" \
+	    flow/route_rounds.sh $(abspath $(FLOW_WORK)) $(ROUTE_THREADS) $(ROUTE_ROUND_END_ITERATION) \
+	    $(ROUTE_PATIENCE) $$($(call flow_hash,$(ROUND_INPUTS))) $(ROUTE_REPAIR_BELOW)
 
 route: route-rounds
 	$(call flow_stage,route-fill,$(ROUND_INPUTS),5_2_route.odb,5_route.odb,NUM_CORES=$(ROUTE_THREADS) do-5_3_fillcell do-5_route do-5_route.sdc)

@@ -3,7 +3,7 @@
 # route_rounds.sh    Detailed routing continued until the count stops falling
 # ------------------------------------------------------------------------------
 #
-# usage: route_rounds.sh WORK THREADS END_ITER PATIENCE INPUT_HASH
+# usage: route_rounds.sh WORK THREADS END_ITER PATIENCE INPUT_HASH [REPAIR_BELOW]
 #
 # The flow's detailed routing stage leaves route_round_0.odb after its three
 # passes. A round (flow/detail_route_round.tcl) routes the best database so
@@ -14,6 +14,13 @@
 # the round when PATIENCE passes from pass 3 on have not taken 1% off the
 # best count, when the router reaches zero or its last pass (END_ITER), and
 # keeps only the best and the newest database of the round.
+#
+# With REPAIR_BELOW above 0, the rounds stop once a pass has fewer
+# violations than that, or when they would stop as above, and
+# flow/route_repair.sh repairs the best database so far
+# (route_rounds/repair.odb, line "ROUND R 999999999" in passes.txt). The
+# rounds then go on from the repaired database, and only passes after the
+# repair count as the best from there on.
 #
 # A stopped run resumes: the next call starts a new round from the best
 # database in passes.txt. A round that stops on pins without access
@@ -26,8 +33,8 @@
 
 set -euo pipefail
 
-if [ $# -ne 5 ]; then
-    echo "route_rounds: FAIL  usage: route_rounds.sh WORK THREADS END_ITER PATIENCE INPUT_HASH"
+if [ $# -ne 5 ] && [ $# -ne 6 ]; then
+    echo "route_rounds: FAIL  usage: route_rounds.sh WORK THREADS END_ITER PATIENCE INPUT_HASH [REPAIR_BELOW]"
     exit 1
 fi
 work=$1
@@ -35,6 +42,7 @@ threads=$2
 end_iter=$3
 patience=$4
 input_hash=$5
+repair_below=${6:-0}
 
 results=$work/results/sky130hd/tdec/base
 logs=$work/logs/sky130hd/tdec/base
@@ -51,8 +59,27 @@ counts_in() {
     grep -E '^\[INFO DRT-0199\] +Number of violations = [0-9]+\.$' "$1" | grep -oE '[0-9]+\.$' | tr -d . || true
 }
 
+# The best pass since the repair, or of all passes before it
 best_line() {
-    sort -k3,3n "$dir/passes.txt" | head -1
+    awk '$2 == "R" { n = 0 } { line[n++] = $0 } END { for (i = 0; i < n; i++) print line[i] }' \
+        "$dir/passes.txt" | sort -k3,3n | head -1
+}
+
+repair_due() {
+    [ "$repair_below" -gt 0 ] && ! awk '$2 == "R" { found = 1 } END { exit !found }' "$dir/passes.txt"
+}
+
+# Repairs the best database so far; the rounds go on from the result.
+repair() {
+    local round=$1 start_db
+    read -r _ _ _ start_db < <(best_line)
+    echo "route repair after round $round: from $results/$start_db"
+    local start
+    start=$(date +%s)
+    "$flow_dir/route_repair.sh" "$work" "$threads" "$results/$start_db" "$dir/repair.odb" || \
+        fail "the repair after round $round failed"
+    echo "$round R 999999999 route_rounds/repair.odb" >> "$dir/passes.txt"
+    echo "route-repair $(( $(date +%s) - start )) s" >> "$work/stage_times.txt"
 }
 
 # ------------------------------------------------------------------------------
@@ -79,11 +106,15 @@ while [ ! -f "$dir/done" ]; do
     read -r _ _ best_count start_db < <(best_line)
     start_db=$results/$start_db
     [ -f "$start_db" ] || fail "best database $start_db is missing"
+    round=$(( $(cut -d' ' -f1 "$dir/passes.txt" | sort -n | tail -1) + 1 ))
+    if repair_due && { [ "$best_count" -eq 0 ] || [ "$best_count" -lt "$repair_below" ]; }; then
+        repair $(( round - 1 ))
+        continue
+    fi
     if [ "$best_count" -eq 0 ]; then
         touch "$dir/done"
         break
     fi
-    round=$(( $(cut -d' ' -f1 "$dir/passes.txt" | sort -n | tail -1) + 1 ))
     snapshots=$dir/round_$round
     log=$logs/5_2_route_round_$round.log
     mkdir -p "$snapshots"
@@ -100,6 +131,7 @@ while [ ! -f "$dir/done" ]; do
     stale=0
     stopped=0
     again=0
+    to_repair=0
     while true; do
         running=1
         if ! kill -0 "$router" 2>/dev/null; then
@@ -165,15 +197,29 @@ while [ ! -f "$dir/done" ]; do
         done
         if [ "$running" -eq 0 ]; then
             [ "$recorded" -eq "${#counts[@]}" ] || fail "round $round: passes left unrecorded"
-            touch "$dir/done"
+            if repair_due; then
+                to_repair=1
+            else
+                touch "$dir/done"
+            fi
             break
         fi
-        if [ "$stale" -ge "$patience" ]; then
+        read -r _ _ best_count _ < <(best_line)
+        if repair_due && [ "$best_count" -lt "$repair_below" ]; then
+            echo "route round $round: $best_count violations, below $repair_below, stopped for the repair"
+            to_repair=1
+        elif [ "$stale" -ge "$patience" ]; then
             echo "route round $round: $patience passes without 1% off the best count, stopped"
+            if repair_due; then
+                to_repair=1
+            else
+                stopped=1
+                touch "$dir/done"
+            fi
+        fi
+        if [ "$to_repair" -eq 1 ] || [ "$stopped" -eq 1 ]; then
             kill "$router" 2>/dev/null || true
             wait "$router" 2>/dev/null || true
-            stopped=1
-            touch "$dir/done"
             break
         fi
         sleep 20
@@ -182,6 +228,7 @@ while [ ! -f "$dir/done" ]; do
     echo "route-round-$round $(( $(date +%s) - start )) s" >> "$work/stage_times.txt"
     [ "$stopped" -eq 1 ] && break
     [ "$again" -eq 1 ] && continue
+    [ "$to_repair" -eq 1 ] && repair "$round"
 done
 
 read -r round pass best_count best_db < <(best_line)

@@ -32,6 +32,15 @@ sed 's/^        sleep 20$/        sleep 1/' "$script" > "$scratch/flow/route_rou
 chmod +x "$scratch/flow/route_rounds.sh"
 touch "$scratch/flow/detail_route_round.tcl"
 
+# The stand-in repair writes what it started from; ROUTE_REPAIR_FAIL makes
+# it fail.
+cat > "$scratch/flow/route_repair.sh" <<'EOF'
+#!/bin/bash
+[ -z "${ROUTE_REPAIR_FAIL:-}" ] || exit 1
+echo "repaired $(cat "$3")" > "$4"
+EOF
+chmod +x "$scratch/flow/route_repair.sh"
+
 # The stand-in router: ROUTER_COUNTS gives one count a pass, ROUTER_SLEEP the
 # time a pass takes, and ROUTER_EXIT the exit code after the last count.
 cat > "$scratch/bin/openroad" <<'EOF'
@@ -81,7 +90,7 @@ run_case() {
     local name=$1 counts=$2 seconds=$3 stamp=$4 want_rc=$5 want_count=$6 want_db=$7
     rm -f "$results/5_2_route.odb" "$results/5_2_route.count"
     PATH=$scratch/bin:$PATH ROUTER_COUNTS=$counts ROUTER_SLEEP=$seconds \
-        "$scratch/flow/route_rounds.sh" "$work" 4 40 3 "$stamp" > "$scratch/$name.log" 2>&1
+        "$scratch/flow/route_rounds.sh" "$work" 4 40 3 "$stamp" ${REPAIR_BELOW:-} > "$scratch/$name.log" 2>&1
     local rc=$?
     if [ "$rc" -ne "$want_rc" ]; then
         fail "$name: exit code $rc, expected $want_rc"
@@ -152,6 +161,30 @@ ROUTER_BROKEN_NET='apb_pwdata[15]' \
 if ! grep -qxF 'net apb_pwdata[15]' "$results/route_rounds/unroute.txt" 2>/dev/null; then
     fail "broken: the net is not listed for the next round"
 fi
+
+# The rounds stop once a pass is below the repair's threshold; the repair
+# starts from that pass, and the rounds go on from the repaired database
+# until the count stops falling. Passes before the repair no longer count.
+REPAIR_BELOW=15000 run_case repair "70000 70000 70000 40000 14000 13000 12990 12980 12970" 0.2 six 0 12970 "pass 8"
+if ! grep -q "^route repair after round 1: from .*/round_1/drt_iter4.odb" "$scratch/repair.log"; then
+    fail "repair: the repair did not start from round 1's pass 4"
+fi
+if ! grep -q "^route round 2: from .*/route_rounds/repair.odb" "$scratch/repair.log"; then
+    fail "repair: round 2 did not start from the repaired database"
+fi
+if grep -q "^1 5 " "$results/route_rounds/passes.txt"; then
+    fail "repair: round 1 went on after its pass below the threshold"
+fi
+if [ "$(cat "$results/route_rounds/repair.odb" 2>/dev/null)" != "repaired pass 4" ]; then
+    fail "repair: the repaired database did not come from pass 4"
+fi
+# A repair after the rounds stop without reaching the threshold, and one
+# that fails
+REPAIR_BELOW=100 run_case late "60000 60000 60000 50000 49900 49800 49700" 0.2 seven 0 49700 "pass 6"
+if ! grep -q "^route repair after round 1: from .*/round_1/drt_iter6.odb" "$scratch/late.log"; then
+    fail "late: the repair did not follow the stopped round"
+fi
+ROUTE_REPAIR_FAIL=1 REPAIR_BELOW=100 run_case repair_fails "60000 60000 60000 50000 49900 49800 49700" 0.2 eight 1 "the repair after round 1 failed" -
 
 # A failing router fails the script.
 rm -f "$results/route_rounds/done"
