@@ -31,7 +31,9 @@ Target             Work                                Database
 ``route-first``    detailed routing, three passes      ``route_round_0.odb``
 ``route-rounds``   detailed routing continued, every   ``5_2_route.odb``
                    pass saved, until the count stops
-                   falling
+                   falling; the routed database
+                   repaired once on the way
+                   (section 12)
 ``route``          filler cells                        ``5_route.odb``
 ``finish``         extraction, final reports, GDS      ``6_final.gds``
 ``synth-units``    cells by unit (text table)          -
@@ -163,13 +165,18 @@ Routing         ``ROUTE_PATIENCE``,             3 and 40 (``flow/route_rounds.mk
                                                 without 1% off the best count, or
                                                 at pass 40 of the router's
                                                 schedule
-Routing         ``ROUTE_THREADS``               12 threads from detailed routing
-                                                on, 8 before it
+Routing         ``ROUTE_REPAIR_BELOW``          15,000 (``flow/route_rounds.mk``):
+                                                the rounds stop for the repair of
+                                                section 12 at the first pass
+                                                under it
+Routing         ``ROUTE_THREADS``,              12 threads from detailed routing
+                ``FLOW_THREADS``                on, 4 before it
 Finish          ``POST_DENSITY_FILL_TCL``       ``flow/finish.tcl``: a net named
                                                 like an instance takes the suffix
-                                                ``_net``, since SPEF and Yosys
-                                                read such a pair wrongly (96
-                                                clock nets of run 41)
+                                                ``_net`` (``flow/net_names.tcl``),
+                                                since SPEF and Yosys read such a
+                                                pair wrongly (96 clock nets of
+                                                run 41)
 ==============  ==============================  ==================================
 
 ORFS sources ``FOOTPRINT_TCL`` right after it makes the outline, so macros and
@@ -775,10 +782,12 @@ Stage                    Work
 Extraction               the base's final database on the updated rules,
                          slow and fast
 ``eco/edit.tcl``         every banned instance replaced by an allowed cell
-                         of the same function, repair of setup, hold, slew
+                         of the same function, a buffer for any input port
+                         that drives a register, repair of setup, hold, slew
                          and capacitance with allowed cells only, and
                          legalization with unchanged cells locked, between
-                         an incremental global route's start and end
+                         an incremental global route's start and end; the
+                         clock tree stays as it is
 ``eco/route.tcl``        detailed routing, antenna repair in up to
                          ``ECO_ANTENNA_ROUNDS`` rounds, and fill; while the
                          base is not clean, one pass and no antenna round
@@ -846,4 +855,47 @@ missing or when the router fails; its logic was tried on a stand-in router
 that prints given counts (stop after three stale passes, resume from the
 best pass, zero violations, a new stamp, a pin without access, a net
 that fails the connectivity check, a failing
-router, a log without a count) in ``tests/route_rounds.sh``, which CI runs.
+router, a log without a count, and the repair below: a stop under its
+threshold, a repair after rounds that stop above it, a failing repair) in
+``tests/route_rounds.sh``, which CI runs.
+
+12.1 Repair of the routed base
+------------------------------
+
+Timing and electrical repair end with the tree (``cts``), on wires that
+the placement estimates. Routing around the congestion lengthens some of
+them several times over: in run 89 a two-pin net of worker 1 ran 3.1 mm
+for 0.6 mm between its pins, its driver saw 557 fF, and sign-off read
+-5.719 ns of setup at the slow corner, against -0.121 ns after the tree.
+Clock nets grew too: the root of the APB registers' gated clock drove
+5.1 mm of wire, and those registers came 1.2 ns after the mean of the
+``pclk`` port registers.
+
+The rounds therefore stop once a pass first leaves fewer than
+``ROUTE_REPAIR_BELOW`` (15,000) violations, or when they stop before
+that, and ``flow/route_repair.sh`` repairs the best database once:
+
+1. Extraction at the slow and fast corners with the kit's max and min
+   rules (``eco/extract.tcl``, one thread each).
+2. ``eco/edit.tcl`` with the flow's own kit and no barred family, from
+   the extracted parasitics and the flow's constraints with the scan
+   controls free: a buffer for each input port that drives a register
+   (scan stitching joins a chain's first flop to ``scan_in`` directly);
+   every clock buffer whose output net has a sink slower than 0.18 ns at
+   the slow corner, as in the tree step, gets a copy on the same input
+   net for the half of its loads farther away (``eco/clock_split.tcl``),
+   so that the tree keeps its depth; then ``repair_design``,
+   ``repair_timing -setup`` and ``repair_timing -hold`` with a margin of
+   0.05 ns. Only new and widened cells move in legalization; the nets
+   whose pins changed lose their wires and get new guides from the
+   incremental global route.
+3. The rounds go on from the repaired database
+   (``route_rounds/repair.odb``, line ``R`` in ``passes.txt``); from
+   there on only passes after the repair count as the best.
+
+The edit times the changed nets without wires, so its last figures are
+optimistic on them; sign-off of the routed result is the measure. On
+run 89's round 2 pass 8 it read -5.723 ns of setup and -0.547 ns of hold
+(sign-off: -5.719 and -0.569), split 326 clock nets, and estimated
+-0.111 ns and +0.073 ns after repair, with 1,659 cells added and 637
+resized (a trial on three threads).
