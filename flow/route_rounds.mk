@@ -8,9 +8,10 @@
 # violations or pass ROUTE_ROUND_END_ITERATION of its schedule.
 ROUTE_ROUND_END_ITERATION ?= 40
 ROUTE_PATIENCE            ?= 3
-# The routed database is repaired once (flow/route_repair.sh) when a pass
-# first leaves fewer violations than ROUTE_REPAIR_BELOW, or when the rounds
-# stop before that; the rounds then go on from the repaired database. From
-# 15,000 violations down, run 89's passes took less than a tenth off the
-# count each, so most wires keep the shape that the repair reads.
-ROUTE_REPAIR_BELOW        ?= 15000
+# With ROUTE_REPAIR_BELOW above 0, the routed database is repaired once
+# (flow/route_repair.sh) when a pass first leaves fewer violations than
+# that, or when the rounds stop before that, and the rounds go on from the
+# repaired database. It is 0, off: run 93 repaired run 89's pass 8 at
+# 15,000, and nine passes later, at 23,464 violations, sign-off read
+# -13.067 ns of setup at ss against run 89's -5.719 ns (record 19).
+ROUTE_REPAIR_BELOW        ?= 0
