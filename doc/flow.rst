@@ -31,9 +31,9 @@ Target             Work                                Database
 ``route-first``    detailed routing, three passes      ``route_round_0.odb``
 ``route-rounds``   detailed routing continued, every   ``5_2_route.odb``
                    pass saved, until the count stops
-                   falling; the routed database
-                   repaired once on the way
-                   (section 12)
+                   falling; a repair of the routed
+                   database on the way, off by
+                   default (section 12.1)
 ``route``          filler cells                        ``5_route.odb``
 ``finish``         extraction, final reports, GDS      ``6_final.gds``
 ``synth-units``    cells by unit (text table)          -
@@ -165,10 +165,10 @@ Routing         ``ROUTE_PATIENCE``,             3 and 40 (``flow/route_rounds.mk
                                                 without 1% off the best count, or
                                                 at pass 40 of the router's
                                                 schedule
-Routing         ``ROUTE_REPAIR_BELOW``          15,000 (``flow/route_rounds.mk``):
-                                                the rounds stop for the repair of
-                                                section 12 at the first pass
-                                                under it
+Routing         ``ROUTE_REPAIR_BELOW``          0, off (``flow/route_rounds.mk``);
+                                                above 0, the rounds stop for the
+                                                repair of section 12.1 at the
+                                                first pass under it
 Routing         ``ROUTE_THREADS``,              12 threads from detailed routing
                 ``FLOW_THREADS``                on, 4 before it
 Finish          ``POST_DENSITY_FILL_TCL``       ``flow/finish.tcl``: a net named
@@ -871,9 +871,9 @@ Clock nets grew too: the root of the APB registers' gated clock drove
 5.1 mm of wire, and those registers came 1.2 ns after the mean of the
 ``pclk`` port registers.
 
-The rounds therefore stop once a pass first leaves fewer than
-``ROUTE_REPAIR_BELOW`` (15,000) violations, or when they stop before
-that, and ``flow/route_repair.sh`` repairs the best database once:
+With ``ROUTE_REPAIR_BELOW`` above 0, the rounds stop once a pass first
+leaves fewer violations than that, or when they stop before that, and
+``flow/route_repair.sh`` repairs the best database once:
 
 1. Extraction at the slow and fast corners with the kit's max and min
    rules (``eco/extract.tcl``, one thread each).
@@ -899,3 +899,12 @@ run 89's round 2 pass 8 it read -5.723 ns of setup and -0.547 ns of hold
 (sign-off: -5.719 and -0.569), split 326 clock nets, and estimated
 -0.111 ns and +0.073 ns after repair, with 1,659 cells added and 637
 resized (a trial on three threads).
+
+Run 93 (record 19) ran it at 15,000 on that database. The rounds after
+it started at 90,307 violations and reached 23,464 after nine passes,
+where the router slowed to one thread and was stopped; sign-off then read
+-13.067 ns of setup at ss and -2.100 ns of hold in func at ss, against
+run 89's -5.719 and -0.569 ns. The worst path runs through a wire buffer of the
+repair (``clkbuf_1``) that drove 1,081 fF once its nets were routed
+again. The repair is therefore off (``ROUTE_REPAIR_BELOW`` 0) and stays
+in the tree with its test; the route is to converge first.

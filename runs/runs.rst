@@ -145,4 +145,6 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 90     8631227*  detail place    -       -       -       -         -       760821  ``18_worker_seed.rst``
 91     8631227*  floorplan       -       -       -       -         -       760821  ``18_worker_seed.rst``
 92     8631227*  global place    -       -       -       -         -       -       ``18_worker_seed.rst``
+93     40f627d   round pass 9    -       -       -       6971      23464   -       ``19_routed_repair.rst``
+93     40f627d   GDS, sign-off   -13.07  -       -2.100  6971      7659    979889  ``19_routed_repair.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================

@@ -74,6 +74,15 @@ count stops falling. What run 89 shows (record `runs/18_worker_seed.rst`):
   corner and the clock spread. New in run 89: `scan_in[5]` drives its
   chain's first flop with no buffer (`port_buffers`).
 
+Run 93 (record `runs/19_routed_repair.rst`, commit 40f627d) repaired run
+89's routed database at pass 8 with the kit-update ECO's edit and routed
+on: after nine more passes the router's count stood at 23,464 and
+sign-off read -13.067 ns of setup at ss, -2.100 ns of hold and 7,659 DRC
+markers, worse than run 89 on every timing and routing figure, though
+with fewer slew and capacitance misses (792 and 152 pins). The repair is
+off since commit c9c9dad (`ROUTE_REPAIR_BELOW` 0, `doc/flow.rst`
+section 12.1) and stays in the tree with its test.
+
 The table gives each target against the measured result, at the slow
 corner unless stated. Base figures come from run 89's sign-off and own
 scripts, ECO figures from run 89's ECO; runs are those of `runs/runs.rst`.
@@ -152,7 +161,7 @@ and CI; they apply to the RTL and flow of commit d71be47.
 | `tests/` | own tests and the generated bench cases (`tests/cases/`) |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS settings by stage, the project's Tcl hooks, the kit-update script and the hand-off views |
-| `eco/` | stages of the kit-update ECO on the frozen database |
+| `eco/` | stages of the kit-update ECO on the frozen database; its edit also serves the repair of the routed base, off by default |
 | `scripts/` | floorplan and scan check, routing budget, nets across a line of the spine, antenna diodes, loop margin, clock report, changed cells, own figures |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `doc/` | specification, interface, flow, integration notes, test plan and design review |
