@@ -142,8 +142,11 @@ Routing         ``PRE_GLOBAL_ROUTE_TCL``        ``flow/global_route.tcl``: layer
                                                 clock nets but the trunk's
 Routing         ``GLOBAL_ROUTE_ARGS``           twelve iterations, overflow
                                                 allowed for the first pass
-Routing         ``SKIP_INCREMENTAL_REPAIR``     1, which leaves timing repair to
-                                                the ECO stage
+Routing         ``SKIP_INCREMENTAL_REPAIR``     0: the stock repair of slew,
+                                                capacitance, setup and hold on
+                                                the global route's parasitics,
+                                                each followed by an incremental
+                                                global route (record 20)
 Routing         ``SKIP_ANTENNA_REPAIR``         1: its diodes and routes add
                                                 23% to the routing budget's
                                                 overflow (runs 70 and 76,

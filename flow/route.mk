@@ -10,7 +10,16 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/global_route.tcl
 # 8,709 (run 15).
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 12 -congestion_report_iter_step 4 \
                                       -allow_congestion -verbose
-export SKIP_INCREMENTAL_REPAIR      = 1
+# The stock repair after global routing runs: repair_design, then
+# repair_timing for setup and hold, each on the global route's parasitics
+# and followed by an incremental global route. The tree's repair times the
+# placement's estimate, and the global route detours nets around the
+# congestion, so the misses appear only here: on run 94's global route
+# (the flow's RC, slow corner) setup read -5.95 ns, TNS -100 ns, hold
+# -0.25 ns and 1,072 slew and capacitance pins over, against -5.719 ns at
+# run 89's sign-off; with the repair, -0.34 ns, -5.5 ns, +0.18 ns and 61
+# pins, for 8.7% more overflow in the congestion report (run 95, record 20).
+export SKIP_INCREMENTAL_REPAIR      = 0
 
 # Antenna repair after global routing, with the margin that the sign-off's
 # rule needs (flow/global_route.tcl adds it), is off. Up to run 67 it
