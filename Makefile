@@ -10,7 +10,7 @@ CONFIG  := signoff/tdec.toml
 .PHONY: all cases model-check own-tests function early check-floorplan loop-margin \
         ci ci-function ci-layout power-activity gated-flops banned-cells utilization \
         idle-power figures signoff signoff-base check-floorplan-final loop-margin-final scan-shift \
-        clock-report sram-slew routing-budget antenna-diodes
+        clock-report sram-slew routing-budget antenna-diodes grt-timing
 
 all: ci
 
@@ -68,6 +68,12 @@ idle-power: power-activity
 routing-budget: grt
 	env BUDGET_ODB=$(FLOW_RESULTS)/5_1_grt.odb openroad -exit -no_splash -threads $(THREADS) \
 	    scripts/routing_budget.tcl | tee $(FLOW_REPORTS)/routing_budget.txt; exit $${PIPESTATUS[0]}
+
+# Timing at the slow corner on the global route's parasitics (record 20).
+grt-timing: grt
+	env GRT_ODB=$(FLOW_RESULTS)/5_1_grt.odb GRT_CONGESTION=$(FLOW_REPORTS)/congestion.rpt \
+	    GRT_REPORTS=$(FLOW_REPORTS)/grt_timing openroad -exit -no_splash -threads $(THREADS) \
+	    scripts/grt_timing.tcl | tee $(FLOW_REPORTS)/grt_timing.txt; exit $${PIPESTATUS[0]}
 
 # Antenna diodes by net, on the global route unless named otherwise.
 DIODE_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb

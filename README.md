@@ -162,7 +162,7 @@ and CI; they apply to the RTL and flow of commit d71be47.
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS settings by stage, the project's Tcl hooks, the kit-update script and the hand-off views |
 | `eco/` | stages of the kit-update ECO on the frozen database; its edit also serves the repair of the routed base, off by default |
-| `scripts/` | floorplan and scan check, routing budget, nets across a line of the spine, antenna diodes, loop margin, clock report, changed cells, own figures |
+| `scripts/` | floorplan and scan check, routing budget, timing on the global route, nets across a line of the spine, antenna diodes, loop margin, clock report, changed cells, own figures |
 | `signoff/` | sign-off configuration, locked limits and pending list |
 | `doc/` | specification, interface, flow, integration notes, test plan and design review |
 | `runs/` | table of runs and their records |
