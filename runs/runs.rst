@@ -24,7 +24,9 @@ whole sign-off run on the GDS: WNS on ``clk`` in mode func with the
 sign-off's extraction, the worst hold over both modes and three corners,
 the DRC deck's markers and the cell area of the final database. "ECO,
 sign-off" gives the same for the kit-update ECO on that database, on the
-updated kit.
+updated kit. "grt repair" gives the figures of ``scripts/grt_timing.tcl``
+at ss on the global route after the repair that follows it (record 20),
+whose overflow the router does not report.
 
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
 Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area    Record
@@ -147,4 +149,7 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 92     8631227*  global place    -       -       -       -         -       -       ``18_worker_seed.rst``
 93     40f627d   round pass 9    -       -       -       6971      23464   -       ``19_routed_repair.rst``
 93     40f627d   GDS, sign-off   -13.07  -       -2.100  6971      7659    979889  ``19_routed_repair.rst``
+94     c9c9dad   global route    -0.121  -0.443  -0.012  6971      -       -       ``20_repair_at_global_route.rst``
+94     c9c9dad   detail route 3  -       -       -       6971      79476   -       ``20_repair_at_global_route.rst``
+95     2d40249   grt repair      -0.344  -5.53   0.184   -         -       -       ``20_repair_at_global_route.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================

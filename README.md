@@ -27,7 +27,8 @@ scripts `scripts/loop_margin.tcl`, `scripts/clock_report.tcl` and
 `scripts/sram_slew.tcl` fail on the base. Every figure below is from run 89
 unless the row says otherwise. Records `runs/01` to `runs/16` hold the runs
 of release 1.0 (run 61 and earlier), record 17 the first layout of
-release 1.1 (run 88) and record 18 run 89. The outline is frozen (core
+release 1.1 (run 88), record 18 run 89, record 19 run 93 and record 20
+runs 94 and 95. The outline is frozen (core
 2437.54 x 1912.16 um, die 4.705 mm2).
 
 Release 1.1 mends three defects of the RTL of commit d71be47, each with a
@@ -82,6 +83,19 @@ markers, worse than run 89 on every timing and routing figure, though
 with fewer slew and capacitance misses (792 and 152 pins). The repair is
 off since commit c9c9dad (`ROUTE_REPAIR_BELOW` 0, `doc/flow.rst`
 section 12.1) and stays in the tree with its test.
+
+Runs 94 and 95 (record `runs/20_repair_at_global_route.rst`). Run 89's
+databases were lost with the machine that held them. Run 94 rebuilt
+release 1.1 from commit c9c9dad in an empty build folder and
+repeated run 89 exactly to the third pass of detailed routing (overflow
+6,971, 79,476 violations). Timing on its global route at ss
+(`scripts/grt_timing.tcl`) already held the sign-off's misses: -5.95 ns
+of setup, -0.25 ns of hold and 1,072 pins over the slew or capacitance
+limit. Since commit 2d40249 the stock repair after global routing runs
+(`SKIP_INCREMENTAL_REPAIR` 0); on run 94's tree it leaves -0.344 ns of
+setup, +0.184 ns of hold and 61 pins, for 7.9% more overflow by the
+routing budget (7,445). Run 95 routes that database: its first two passes of detailed routing left 121,140 and 86,572 violations (run 94: 119,078 and 84,210), and the third was under way when this README was written. Its
+sign-off is still to come, so the figures below stay those of run 89.
 
 The table gives each target against the measured result, at the slow
 corner unless stated. Base figures come from run 89's sign-off and own
@@ -139,7 +153,8 @@ the three mends above (commits d379044 and 8d8cf5d). A further change
 needs a reason from a report, a review or a failing test.
 
 Open items, each with its figure and cause in `signoff/pending`: the
-unfinished route, and with it DRC, LVS, antennas, routed slack and hold,
+routing and sign-off of run 95, whose global route the repair brought
+within 0.35 ns of setup at ss; the unfinished route, and with it DRC, LVS, antennas, routed slack and hold,
 clock slew and port skew, and electrical limits, for the base and the
 ECO; the trunk nets that the routing rounds break (`parasitics`); the
 metric loop's margin; the unit-gate enables and the SRAM pin slew; the
@@ -183,8 +198,9 @@ and coverage checks with the own tests (`make ci-function`, four threads),
 and the flow through global placement and scan stitching with the early
 sign-off run and the floorplan and scan check (`make ci-layout`, eight
 threads). `.ci/run` installs what is missing and calls it; on a clean
-clone with an empty HOME it took 659 s on commit f7974f3, beside a
-detailed routing run. `make signoff` rebuilds the design to GDS, then runs the base's
+clone with an empty HOME it took 1,791 s on commit b351d39, at a lower
+priority beside a detailed routing run at twelve threads, and 917 s on
+commit c9c9dad beside the clock tree stage. `make signoff` rebuilds the design to GDS, then runs the base's
 sign-off and own scripts on the final database (`make signoff-base`)
 beside the kit-update ECO's stages (`make eco`), and then the ECO's
 sign-off and figures (`make eco-signoff`). Detailed routing goes on in
