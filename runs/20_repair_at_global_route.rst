@@ -114,9 +114,23 @@ not run.
 
 Run 95's detailed routing started from that database (commit 2d40249,
 ``make signoff SIGNOFF_FLAGS=--record``). The flow's first two passes
-left 121,140 and 86,572 violations, against 119,078 and 84,210 in run
-94, about 3% more, as the overflow's growth leads one to expect. The
-third pass was under way when this record was written.
+left 121,140, 86,572 and 81,529 violations, against 119,078, 84,210 and
+79,476 in run 94, about 3% more, as the overflow's growth leads one to
+expect; they took 5,505 s. Round 1 of the routing rounds did not stop on
+a broken net this time (run 89's first round did, on two port nets):
+
+=====  ==========================  ===========================
+Pass   Run 95, round 1             Run 89, round 2 (record 18)
+=====  ==========================  ===========================
+0      81,559                      -
+1      81,545                      -
+2      81,586                      79,538
+3      45,928                      43,794
+=====  ==========================  ===========================
+
+Pass 4 was under way when this record was written (20:10 UTC on the day
+of the run), and the rounds go on until three passes take less than 1%
+off the best count.
 
 5 What is open
 ==============

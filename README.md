@@ -94,7 +94,7 @@ of setup, -0.25 ns of hold and 1,072 pins over the slew or capacitance
 limit. Since commit 2d40249 the stock repair after global routing runs
 (`SKIP_INCREMENTAL_REPAIR` 0); on run 94's tree it leaves -0.344 ns of
 setup, +0.184 ns of hold and 61 pins, for 7.9% more overflow by the
-routing budget (7,445). Run 95 routes that database: its first two passes of detailed routing left 121,140 and 86,572 violations (run 94: 119,078 and 84,210), and the third was under way when this README was written. Its
+routing budget (7,445). Run 95 routes that database: the flow's three passes left 81,529 violations (run 94: 79,476) and round 1's pass 3 45,928 (run 89's round 2: 43,794), and the rounds were still running when this README was written. Its
 sign-off is still to come, so the figures below stay those of run 89.
 
 The table gives each target against the measured result, at the slow
