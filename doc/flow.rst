@@ -794,7 +794,10 @@ Extraction               the base's final database on the updated rules,
 ``eco/route.tcl``        detailed routing, antenna repair in up to
                          ``ECO_ANTENNA_ROUNDS`` rounds, and fill; while the
                          base is not clean, one pass and no antenna round
-                         (``eco/eco.mk``)
+                         (``eco/eco.mk``); a pin that the router finds
+                         without access (DRT-1231) stops it, and the stage
+                         starts again with that pin's net unrouted
+                         (``ECO_UNROUTE``), three times at most
 GDS                      ORFS's own target, from a work folder of its own
 =======================  ==================================================
 

@@ -73,12 +73,25 @@ $(ECO_WORK)/1_edit.odb: $(ECO_BASE_ODB) $(KIT_STAMP) eco/edit.tcl flow/net_names
 	    exit $${PIPESTATUS[0]}
 	mv $@.part $@
 
+# A pin that the router finds without access (DRT-1231) stops it; its net
+# then loses its wires and the stage starts again, three times at most
+# (ECO_UNROUTE in eco/route.tcl).
 $(ECO_ODB): $(ECO_WORK)/1_edit.odb eco/route.tcl
-	env ECO_IN_ODB=$< ECO_OUT_ODB=$@.part ECO_OUT_DEF=$(ECO_WORK)/tdec_eco.def \
-	    ECO_FILL_CELLS="$(call orfs_variable,FILL_CELLS)" ECO_REPORTS=$(ECO_REPORTS) \
-	    ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	    openroad -exit -no_splash -threads $(ECO_THREADS) eco/route.tcl 2>&1 | tee $(ECO_LOGS)/route.log; \
-	    exit $${PIPESTATUS[0]}
+	rm -f $(ECO_WORK)/unroute.txt
+	for try in 0 1 2 3; do \
+	    env ECO_IN_ODB=$< ECO_OUT_ODB=$@.part ECO_OUT_DEF=$(ECO_WORK)/tdec_eco.def \
+	        ECO_FILL_CELLS="$(call orfs_variable,FILL_CELLS)" ECO_REPORTS=$(ECO_REPORTS) \
+	        ECO_ROUTE_ARGS="$(ECO_ROUTE_ARGS)" ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	        ECO_UNROUTE=$(ECO_WORK)/unroute.txt \
+	        openroad -exit -no_splash -threads $(ECO_THREADS) eco/route.tcl 2>&1 | tee $(ECO_LOGS)/route.log; \
+	    [ $${PIPESTATUS[0]} -eq 0 ] && break; \
+	    pins=$$(grep -E '^\[ERROR DRT-1231\] Pin .* does not have access point$$' $(ECO_LOGS)/route.log | \
+	            sed -E 's/^\[ERROR DRT-1231\] Pin (.*) does not have access point$$/\1/'); \
+	    if [ -z "$$pins" ] || [ $$try -eq 3 ]; then echo "eco route: FAIL  see $(ECO_LOGS)/route.log"; exit 1; fi; \
+	    cp $(ECO_LOGS)/route.log $(ECO_LOGS)/route_try$$try.log; \
+	    echo "$$pins" >> $(ECO_WORK)/unroute.txt; \
+	    echo "eco route: $$(echo "$$pins" | wc -l) pins without access, their nets routed anew"; \
+	done
 	mv $@.part $@
 
 $(ECO_GDS): $(ECO_ODB)

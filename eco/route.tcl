@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 #
 # Run by eco/eco.mk from the project's root. ECO_ROUTE_ARGS adds options to
-# detailed_route, and ECO_ANTENNA_ROUNDS caps the rounds of antenna repair.
+# detailed_route, ECO_ANTENNA_ROUNDS caps the rounds of antenna repair, and
+# ECO_UNROUTE names a file of pins whose nets are routed anew.
 
 foreach name {ECO_IN_ODB ECO_OUT_ODB ECO_OUT_DEF ECO_FILL_CELLS ECO_REPORTS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -23,6 +24,36 @@ set reports $::env(ECO_REPORTS)
 file mkdir $reports
 
 read_db $::env(ECO_IN_ODB)
+
+# The router stops on a pin whose access it cannot build on the routed
+# database (DRT-1231), on nets the ECO did not touch. eco/eco.mk lists such
+# pins in ECO_UNROUTE, and their nets lose their wires and are routed anew.
+if {[info exists ::env(ECO_UNROUTE)] && [file readable $::env(ECO_UNROUTE)]} {
+    set block [ord::get_db_block]
+    set stream [open $::env(ECO_UNROUTE)]
+    set pins [split [string trim [read $stream]] "\n"]
+    close $stream
+    set unrouted 0
+    foreach pin $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            puts "route: FAIL  no instance for pin $pin"
+            exit 1
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts "route: FAIL  no net on pin $pin"
+            exit 1
+        }
+        set wire [[$iterm getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr unrouted
+        }
+    }
+    puts "route: wires of $unrouted nets removed for [llength $pins] pins without access"
+}
 
 # ------------------------------------------------------------------------------
 # Detailed routing
