@@ -152,4 +152,8 @@ Run    Commit    Stage reached   WNS     TNS     Hold    Overflow  DRC     Area 
 94     c9c9dad   global route    -0.121  -0.443  -0.012  6971      -       -       ``20_repair_at_global_route.rst``
 94     c9c9dad   detail route 3  -       -       -       6971      79476   -       ``20_repair_at_global_route.rst``
 95     2d40249   grt repair      -0.344  -5.53   0.184   -         -       -       ``20_repair_at_global_route.rst``
+95     2d40249   detail route 3  -       -       -       6971      81529   -       ``20_repair_at_global_route.rst``
+95     2d40249   round pass 7    -       -       -       6971      16686   -       ``20_repair_at_global_route.rst``
+95     2d40249   GDS, sign-off   -1.221  -       -0.842  6971      4431    977011  ``20_repair_at_global_route.rst``
+95     617ccbd   ECO, sign-off   -17.60  -       -0.996  -         9445    982287  ``20_repair_at_global_route.rst``
 =====  ========  ==============  ======  ======  ======  ========  ======  ======  ===========================
