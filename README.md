@@ -76,6 +76,12 @@ the flow left out the stock repair after global routing. Since commit
   and 794, 2,028, 142, 177 ps and 0.873 ns); all but the LVS shorts
   (equal) are also a little short of run 89's, on a route stopped one
   pass earlier.
+- **The kit-update ECO** on run 95 leaves 9,445 DRC markers (release
+  1.0: 23,155) and +0.052 ns of hold at ss (release 1.0: +0.103 ns), but
+  -17.6 ns of setup, 214.5 ps of clock slew and 1.335 ns of `pclk` port
+  skew: its edit reached -0.202 ns on the base's wires, and its one
+  routing pass over a base that is not clean detours and shorts the
+  rerouted nets (28,145 violations).
 - Two of the three trunk nets come out whole; `clk_buffered` is still in
   two pieces (`parasitics`, one LVS open). Still open from release 1.0:
   the SRAM pins' single access points (R48), the antenna repair after
