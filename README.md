@@ -202,9 +202,10 @@ and coverage checks with the own tests (`make ci-function`, four threads),
 and the flow through global placement and scan stitching with the early
 sign-off run and the floorplan and scan check (`make ci-layout`, eight
 threads). `.ci/run` installs what is missing and calls it; on a clean
-clone with an empty HOME it took 1,791 s on commit b351d39, at a lower
-priority beside a detailed routing run at twelve threads, and 917 s on
-commit c9c9dad beside the clock tree stage. `make signoff` rebuilds the design to GDS, then runs the base's
+clone with an empty HOME it took 915 s on commit 9b7b6e3 on an otherwise
+idle machine, 1,791 s on commit b351d39 at a lower priority beside a
+detailed routing run at twelve threads, and 917 s on commit c9c9dad
+beside the clock tree stage. `make signoff` rebuilds the design to GDS, then runs the base's
 sign-off and own scripts on the final database (`make signoff-base`)
 beside the kit-update ECO's stages (`make eco`), and then the ECO's
 sign-off and figures (`make eco-signoff`). Detailed routing goes on in
